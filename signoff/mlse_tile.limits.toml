@@ -28,3 +28,10 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: 54% utilization of the synthesized cells with scan
+# flops gives a die of 78.15 x 78.15 um (6,107 um2); 2% either way.
+[[goal]]
+figure = "die_area_um2"
+min = 5985
+max = 6230
