@@ -36,7 +36,7 @@ report_clock_skew -setup
 report_clock_skew -hold
 
 # Repair setup and hold at both corners
-repair_timing_helper
+repair_timing_helper {*}[env_var_or_empty HOLD_REPAIR_ARGS]
 
 # Legalize the new cells
 detailed_placement

@@ -90,3 +90,18 @@ export FLOW_SDC     = $(SDC_FILE)
 # Hold margin in ps, for the gap between the flow's estimate and sign-off's
 # extracted hold at FF
 export HOLD_SLACK_MARGIN = 20
+
+# ECO
+# Settings of the post-route repair, in ps where they are margins. The flow
+# passes them to the ECO alone, so that a change reruns only that step. The
+# constraints' own uncertainty and 5% OCV come on top of every margin.
+
+# Sign-off judges setup at zero, and the flow's extraction reads it 7 ps low
+ECO_SETUP_MARGIN = 0
+# Flat timing reads hold inside the tile 4 to 6 ps worse than the tile alone
+ECO_HOLD_MARGIN = 6
+# Sign-off judges slew and load at their limits, on the same extracted wires
+ECO_SLEW_MARGIN = 0
+ECO_CAP_MARGIN = 0
+# Slowest buffer that DONT_USE leaves, for ends that hold repair leaves failing
+ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R

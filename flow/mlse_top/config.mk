@@ -128,9 +128,21 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
 export FLOW_SDC = $(SDC_FILE)
 
-# Hold margin in ps. Every SRAM input needs about 50 ps of hold, and the
-# buffers for it go into the logic column beside the SRAM pin edges.
-export HOLD_SLACK_MARGIN = 20
+# Hold margin in ps before routing: the ECO's margin on the extracted wires
+# below, and the 4.3 ps of hold that routing took from the estimate after
+# the tree. At 20 ps the scan chains took 6,187 hold buffers where sign-off
+# judged hold at 15.1 ps; at 5 ps the ECO had to add 2,230 buffers.
+export HOLD_SLACK_MARGIN = 12
+
+# Repair hold only at ends under the margin, with nothing more in hand at
+# ends that meet it. With padding, the ECO's repair of 5 ends under its
+# margin added 1,968 buffers.
+export HOLD_REPAIR_MISSED_ONLY = 1
+
+# Repair on the global routes in a hook of the top's own, with the step's
+# stock repair skipped
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_repair.tcl
 
 # Parasitics for every step, with resistance on the M8 and M9 mesh
 export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/layer_rc.tcl
@@ -142,3 +154,20 @@ BUMPS_FILE = $(TOP_FLOW_DIR)/bumps.toml
 # Flat timing with the tiles' routed build, four sessions at a time
 FLAT_TILE = $(PROJECT_ROOT)/build/mlse_tile
 FLAT_JOBS = 4
+
+# ECO
+# Settings of the post-route repair, in ps where they are margins. The flow
+# passes them to the ECO alone, so that a change reruns only that step. The
+# constraints' own uncertainty and 5% OCV come on top of every margin.
+
+# Sign-off judges setup at zero, and the flow's extraction reads it 6 ps low
+ECO_SETUP_MARGIN = 0
+# Flat timing reads the sample input's hold 7 ps below the top alone,
+# because the tiles' registers move the mean clock arrival that the port
+# budgets count from, and the flow's extraction reads hold 0.6 ps high
+ECO_HOLD_MARGIN = 9
+# Sign-off judges slew and load at their limits, on the same extracted wires
+ECO_SLEW_MARGIN = 0
+ECO_CAP_MARGIN = 0
+# Slowest buffer that DONT_USE leaves, for ends that hold repair leaves failing
+ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
