@@ -26,6 +26,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/$(LEVEL)/config.mk) WORK_HOME=$(ORFS_WORK) \
        OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
+# Hold repair pads ends that meet its margin narrowly unless told not to.
+# The ECO repairs only what misses, and so does a level that sets
+# HOLD_REPAIR_MISSED_ONLY.
+export HOLD_REPAIR_ARGS := $(if $(filter 1,$(HOLD_REPAIR_MISSED_ONLY)),-hold_missed_only)
+export ECO_HOLD_ARGS := -hold_missed_only
+
 # Content stamps: a step reruns only when its inputs changed by content
 STAMP = python3 $(FLOW_COMMON)/stage_inputs.py
 define stamp_rule
@@ -134,17 +140,102 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(FLOW_COMMON)/gds_pins.py
 	@$(ORFS) do-gds > $(LOGS)/6_gds.make.log 2>&1 || (tail -40 $(LOGS)/6_gds.make.log; exit 1)
 	@klayout -zz -rd gds=$@ -r $(FLOW_COMMON)/gds_pins.py
 
-$(REPORTS_OUT)/final_func_timing.txt: $(RESULTS)/6_final.odb $(FLOW_COMMON)/stage_report.tcl
+# Post-route ECO
+# Setup and hold are repaired on the extracted layout in sessions of one
+# mode each: shift is timed, func and then shift are repaired, and func is
+# timed again. A changed layout becomes 6_1_fill.odb of the flow variant
+# eco, which gets the stock final report and GDS. When the ECO changes
+# nothing, the routed files are passed on as they are.
+ECO_RESULTS := $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco
+ECO_LOGS := $(ORFS_WORK)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/eco
+ECO_SESSIONS := shift_time func_repair shift_repair func_time
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
+
+# Record the changes of each repair, the router's violations, and the slack
+# of each mode and corner before the first session and after the last. Fail
+# on a router violation or on a slack that the ECO took below zero.
+define eco_record
+awk '$$1 == "eco:" && ($$3 == "changes" || $$3 == "hold") { sub(/^eco: /, ""); print } \
+  /Number of violations =/ { last[FILENAME] = $$NF + 0; routed = 1 } \
+  $$1 == "eco:" && $$4 == "setup_ps" { key = $$2 " " $$3; final[key] = $$5 " " $$7; \
+    if (!(key in first)) { first[key] = final[key]; keys[count++] = key } } \
+  END { for (name in last) violations += last[name]; \
+    print "router_violations " (routed ? violations : "none, nothing was routed"); \
+    print "mode corner setup_before_ps setup_after_ps hold_before_ps hold_after_ps"; \
+    for (i = 0; i < count; i++) { split(first[keys[i]], before); split(final[keys[i]], after); \
+      print keys[i], before[1], after[1], before[2], after[2]; \
+      if ((after[1] < 0 && after[1] < before[1]) || (after[2] < 0 && after[2] < before[2])) broken = 1 } \
+    if (violations > 0 || broken) { print "eco: FAIL"; exit 1 } }'
+endef
+
+# Stamp the ECO's inputs with its settings, which the level's config keeps
+# out of the environment, so that a change of them reruns the ECO alone
+ECO_SETTINGS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOLD_BUFFER ECO_HOLD_ARGS
+ECO_ENV = $(foreach name,$(ECO_SETTINGS),$(name)="$($(name))")
+ECO_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(FLOW_COMMON)/eco.tcl constraints/$(LEVEL)_shift.sdc
+
+$(STAMPS)/eco.sum: $(ECO_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@{ $(STAMP) eco ECO flow/$(LEVEL)/config.mk $(ECO_INPUTS); printf '%s\n' $(ECO_ENV); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "[flow] eco: inputs changed"; fi
+
+$(ECO_RESULTS)/eco.txt: $(STAMPS)/eco.sum
+	@echo "[flow] $(LEVEL) post-route ECO"
+	@rm -rf $(ECO_RESULTS) $(ECO_LOGS) && mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(RECORDS)
+	@start=$$(date +%s); db=$(RESULTS)/6_final.odb; spef=$(RESULTS)/6_final.spef; \
+	for session in $(ECO_SESSIONS); do \
+	  mode=$${session%_*}; step=$${session#*_}; \
+	  sdc=constraints/$(LEVEL).sdc; [ $$mode = shift ] && sdc=constraints/$(LEVEL)_shift.sdc; \
+	  echo "[flow] $(LEVEL) ECO $$mode $$step"; \
+	  $(ECO_ENV) ECO_MODE=$$mode SIGNOFF_MODE=$$mode ECO_STEP=$$step ECO_SDC=$$sdc ECO_IN_DB=$$db ECO_IN_SPEF=$$spef \
+	  ECO_OUT_DB=$(ECO_RESULTS)/eco_$$mode.odb ECO_OUT_SPEF=$(ECO_RESULTS)/eco_$$mode.spef \
+	    $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_COMMON)/eco.tcl RUN_LOG_NAME_STEM=eco_$$session \
+	    > $(ECO_LOGS)/eco_$$session.make.log 2>&1 || { tail -30 $(ECO_LOGS)/eco_$$session.make.log; exit 1; }; \
+	  grep "^eco: $$mode [a-z]* setup_ps\|^eco: $$mode changes" $(ECO_LOGS)/eco_$$session.log; \
+	  if [ $$step = repair ] && [ -f $(ECO_RESULTS)/eco_$$mode.odb ]; then \
+	    db=$(ECO_RESULTS)/eco_$$mode.odb; spef=$(ECO_RESULTS)/eco_$$mode.spef; \
+	  fi; \
+	done; \
+	if [ $$db = $(RESULTS)/6_final.odb ]; then \
+	  result="unchanged, the routed files are passed on"; \
+	else \
+	  result="written as $(ECO_RESULTS)/6_1_fill.odb"; \
+	  cp $$db $(ECO_RESULTS)/6_1_fill.odb; \
+	  cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
+	  cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc; \
+	fi; \
+	( echo "stage eco"; date -u "+recorded %Y-%m-%d %H:%M UTC"; \
+	  $(eco_record) $(foreach session,$(ECO_SESSIONS),$(ECO_LOGS)/eco_$(session).log); status=$$?; \
+	  echo "result $$result"; echo "run_time_s $$(( $$(date +%s) - start ))"; exit $$status ) > $(RECORDS)/eco.txt; \
+	status=$$?; cat $(RECORDS)/eco.txt; [ $$status = 0 ] && cp $(RECORDS)/eco.txt $@
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/eco.txt $(RESULTS)/6_final.gds
+	@if [ -f $(ECO_RESULTS)/6_1_fill.odb ]; then \
+	  echo "[flow] $(LEVEL) ECO final report and GDS"; \
+	  $(ECO_ORFS) do-6_report > $(ECO_LOGS)/6_report.make.log 2>&1 || { tail -40 $(ECO_LOGS)/6_report.make.log; rm -f $@; exit 1; }; \
+	  $(ECO_ORFS) do-gds > $(ECO_LOGS)/6_gds.make.log 2>&1 || { tail -40 $(ECO_LOGS)/6_gds.make.log; rm -f $@; exit 1; }; \
+	  klayout -zz -rd gds=$(ECO_RESULTS)/6_final.gds -r $(FLOW_COMMON)/gds_pins.py || { rm -f $@; exit 1; }; \
+	else \
+	  echo "[flow] $(LEVEL) ECO passes the routed files on"; \
+	  for type in gds def v spef sdc odb; do cp $(RESULTS)/6_final.$$type $(ECO_RESULTS)/6_final.$$type; done; \
+	fi
+
+.PHONY: eco
+eco: $(ECO_RESULTS)/6_final.odb
+
+# Stage report of the ECO's output
+$(REPORTS_OUT)/final_func_timing.txt: $(ECO_RESULTS)/6_final.odb $(FLOW_COMMON)/stage_report.tcl
 	@mkdir -p $(REPORTS_OUT)
-	$(call stage_report,final,6_final.odb,spef,$(RESULTS)/6_final.spef)
+	$(call stage_report,final,../eco/6_final.odb,spef,$(ECO_RESULTS)/6_final.spef)
 
 # Hand-over files for sign-off and the top
-$(REAL)/final.def: $(RESULTS)/6_final.gds $(REPORTS_OUT)/final_func_timing.txt
-	@cp $(RESULTS)/6_final.def $(REAL)/final.def
-	@cp $(RESULTS)/6_final.gds $(REAL)/final.gds
-	@cp $(RESULTS)/6_final.odb $(REAL)/final.odb
-	@cp $(RESULTS)/6_final.v $(REAL)/final.v
-	@cp $(RESULTS)/6_final.spef $(REAL)/final.spef
+$(REAL)/final.def: $(ECO_RESULTS)/6_final.odb $(REPORTS_OUT)/final_func_timing.txt \
+                   $(REPORTS_OUT)/cts_func_timing.txt $(REPORTS_OUT)/grt_func_timing.txt
+	@cp $(ECO_RESULTS)/6_final.def $(REAL)/final.def
+	@cp $(ECO_RESULTS)/6_final.gds $(REAL)/final.gds
+	@cp $(ECO_RESULTS)/6_final.odb $(REAL)/final.odb
+	@cp $(ECO_RESULTS)/6_final.v $(REAL)/final.v
+	@cp $(ECO_RESULTS)/6_final.spef $(REAL)/final.spef
 	@echo "[flow] $(LEVEL) wrote $(BUILD)/final.def, final.gds, final.odb, final.v"
 	@mkdir -p $(RECORDS)
 	@python3 scripts/flow_record.py route $(REAL) $(LOGS) > $(RECORDS)/route.txt
@@ -171,8 +262,8 @@ views: $(REAL)/final.def
 	  case $$corner in slow) var=SLOW_LIB_FILES;; typical) var=TC_NLDM_LIB_FILES;; fast) var=FAST_LIB_FILES;; esac; \
 	  libs="$$($(ORFS) print-$$var | sed -n "s/^$$var: //p")"; \
 	  echo "[flow] $(LEVEL) views $$corner"; \
-	  SDC_VIEWS=1 VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEWS_OUT=$(VIEWS_DIR) VIEW_DB=6_final.odb \
-	  VIEW_SDC=$(abspath $(SDC_FILE)) VIEW_SPEF=$(RESULTS)/6_final.spef \
+	  SDC_VIEWS=1 VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEWS_OUT=$(VIEWS_DIR) VIEW_DB=../eco/6_final.odb \
+	  VIEW_SDC=$(abspath $(SDC_FILE)) VIEW_SPEF=$(ECO_RESULTS)/6_final.spef \
 	    $(ORFS) run RUN_SCRIPT=$(FLOW_COMMON)/write_views.tcl RUN_LOG_NAME_STEM=6_9_views_$$corner \
 	    > $(LOGS)/6_9_views_$$corner.make.log 2>&1 || { tail -20 $(LOGS)/6_9_views_$$corner.make.log; exit 1; }; \
 	  grep "^views:" $(LOGS)/6_9_views_$$corner.log; \
@@ -352,3 +443,23 @@ sims:
 	echo "[sims] reset run took $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$failed" ]; then echo "[sims] FAIL:$$failed"; exit 1; fi; \
 	echo "[sims] all passed"
+
+# Top only: the buffers of the routed level by the step that inserted them
+# and by the paths they sit on, from each saved stage's database
+ACCOUNT_DIR := $(REAL)/account
+ACCOUNT_STAGES := 3_1_place_gp_skip_io:1_first_placement 3_3_place_gp:2_global_placement \
+  3_4_place_resized:3_after_placement 4_1_cts:4_clock_tree 5_1_grt:5_global_route \
+  6_final:6_routing
+buffer_account: $(REAL)/final.def
+	@rm -rf $(ACCOUNT_DIR) && mkdir -p $(ACCOUNT_DIR) $(RECORDS)
+	@for entry in $(ACCOUNT_STAGES) ../eco/6_final:7_post-route_ECO; do \
+	  db=$${entry%%:*}; \
+	  ACCOUNT_DB=$(RESULTS)/$$db.odb ACCOUNT_OUT=$(ACCOUNT_DIR)/$${entry##*:}.txt \
+	    $(LAYPNR) -threads 1 -exit scripts/stage_buffers.tcl > $(ACCOUNT_DIR)/$${entry##*:}.log 2>&1 \
+	    || { tail -5 $(ACCOUNT_DIR)/$${entry##*:}.log; exit 1; }; \
+	  grep "^account:" $(ACCOUNT_DIR)/$${entry##*:}.log; \
+	done
+	@lefs="$$($(ORFS) print-SC_LEF print-ADDITIONAL_LEFS | sed -n 's/^[A-Z_]*LEFS*: //p')"; \
+	python3 scripts/buffer_account.py --netlist $(REAL)/final.v --lef $$lefs \
+	  --stage $(foreach entry,$(ACCOUNT_STAGES) x:7_post-route_ECO,"$(subst _, ,$(word 2,$(subst :, ,$(entry))))=$(ACCOUNT_DIR)/$(word 2,$(subst :, ,$(entry))).txt") \
+	  | tee $(RECORDS)/buffer_account.txt; exit $${PIPESTATUS[0]}
