@@ -77,6 +77,13 @@ signoff:
 	$(MAKE) --no-print-directory tile_views
 	$(MAKE) --no-print-directory top_signoff
 
+# Hand-off folders of both levels, from the databases that sign-off passed.
+# HANDOFF_ALLOW_UNSIGNED=1 writes them for a level without a passing run.
+.PHONY: handoff
+handoff:
+	@$(MAKE) --no-print-directory -f tools/handoff.mk LEVEL=mlse_tile handoff
+	@$(MAKE) --no-print-directory -f tools/handoff.mk LEVEL=mlse_top handoff
+
 # Layout pictures of both routed levels, committed in doc/images
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 .PHONY: pictures
@@ -93,3 +100,4 @@ help:
 	@echo "make top_synth  | top_place  | top_equiv | top_early  | top_check"
 	@echo "make top_cts | top_grt | top_route | top_final | top_bumps | top_checks | flat_timing | top_signoff"
 	@echo "make signoff | ci | pictures"
+	@echo "make handoff [HANDOFF_ALLOW_UNSIGNED=1]"
