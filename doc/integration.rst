@@ -1,0 +1,594 @@
+MLSE block integration notes
+============================
+
+``mlse_top`` is a hard block on ASAP7 that decides 512-sample PAM4 windows at
+1.125 GHz. Eight copies of the hardened tile ``mlse_tile`` stand in two
+columns on either side of an SRAM spine, signals route on M2 to M7, and an M8
+and M9 mesh carries the supply over the whole outline. You place it as one
+macro, give it two clocks, two resets and one supply pair, and connect its
+scan ports to the chip's test controller. The ports and registers are
+specified in the MLSE block interface, and the algorithm, floorplan and
+clocking in the MLSE block specification.
+
+The measured figures come from the signed-off layouts, ``r03_tile_signoff``
+for the tile and ``r07_top_resignoff`` for the top, which ``runs/``
+describes. Every table names its run, so that its figures can be replaced
+from a later rebuild.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views of each level in ``build/handoff/mlse_tile``
+and ``build/handoff/mlse_top``, with a manifest that lists the files. Both
+levels get the same set of views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - content
+   * - GDS
+     - the routed layout, the top's with the tiles' layout merged in
+   * - LEF
+     - the abstract: outline, pins and blockages
+   * - Liberty
+     - timing views at the slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V,
+       25 C) and fast (FF, 0.77 V, 0 C) corners
+   * - netlist
+     - the routed Verilog netlist, and a copy with supply pins
+   * - SPEF
+     - the extracted parasitics, one file for each corner
+   * - SDC
+     - stand-alone constraints for each mode, ``func`` and ``shift``, with
+       the register at the mean clock arrival written in as the reference of
+       the port budgets
+   * - database
+     - the final layout database
+
+Outline and pins
+----------------
+
+The outline follows from the tile's and the SRAMs' sizes, as the MLSE block
+specification derives it in section "Top floorplan". The core is inset by
+four rows (1.08 um) on every side, standard cells stand only in the spine,
+and the tiles and SRAMs are fixed macros inside the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - die
+     - 239.436 x 344.520 um (82,490 um2)
+     - ``r07_top_resignoff``
+   * - core
+     - 237.276 x 342.360 um
+     - ``r07_top_resignoff``
+   * - channels between tiles
+     - 9.84 to 9.89 um
+     - ``r07_top_resignoff``
+
+Pins sit on three edges. The sample input enters through the middle channel
+of the west tile column and the decision output leaves through the middle
+channel of the east one. The register port, both clocks, both resets and scan
+sit at the foot of the spine on the south edge, the register port on its
+west half. Positions below are pin centres in um from the die's south-west
+corner. The pin placer orders the pins inside each span, so the order can
+change with a rebuild. Take the exact places from the hand-off LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layers
+     - span (um)
+     - run
+   * - west
+     - ``in_valid``, ``in_start``, ``in_data``
+     - M4 and M6
+     - y 167.82 to 176.56
+     - ``r07_top_resignoff``
+   * - east
+     - ``out_valid``, ``out_data``, ``out_window``, ``out_word``
+     - M4 and M6
+     - y 167.82 to 176.56
+     - ``r07_top_resignoff``
+   * - south
+     - ``reg_clk``, ``reg_rst_n`` and the other ``reg_`` ports
+     - M5
+     - x 79.79 to 119.63
+     - ``r07_top_resignoff``
+   * - south
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - M5
+     - x 119.72 to 159.66
+     - ``r07_top_resignoff``
+
+Every layer from M1 to M9 is used over the outline: signals up to M7 in the
+spine, the M7 supply taps over the tiles, and the M8 and M9 mesh everywhere.
+Route chip signals around the block.
+
+Supply
+------
+
+The block has one supply pair, ``VDD`` and ``VSS``. The routed DEF carries
+them as special nets with no pins, and the chip feeds them through its bumps
+onto the top's M9 straps. Below the mesh, the top's grid has M1 and M2 rails
+and M5 and M6 straps in the spine, an M5 grid over each SRAM's M4 supply pins,
+and M7 taps on every M6 strap of every tile. The MLSE block specification
+describes the grid in section "Top floorplan".
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - strap width
+     - pitch of each rail
+     - first ``VDD`` and ``VSS`` strap (um)
+     - run
+   * - M9
+     - vertical
+     - 1.6 um
+     - 10 um
+     - x 7.08 and 2.08
+     - ``r07_top_resignoff``
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 10 um
+     - y 7.08 and 2.08
+     - ``r07_top_resignoff``
+
+Sign-off judged the static drop with bumps of each rail on a 50 um pitch,
+``VDD`` and ``VSS`` alternating on 25 um sites like a checkerboard, each bump
+taken as a 16 um pad that feeds the M9 straps under it at four points. A 16
+um pad always covers one M9 strap of its rail. The supply is ideal at those
+points, so drop in the bumps, the package and the chip's own grid is counted
+in neither level. If your bump map over the block is sparser than this, the
+top's drop must be judged again with your map (``flow/mlse_top/bumps.tcl``
+writes the feed points from the grid database).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - bump pads over the block
+     - 59 ``VDD``, 58 ``VSS``
+     - ``r07_top_resignoff``
+   * - feed points on M9
+     - 236 ``VDD``, 232 ``VSS``
+     - ``r07_top_resignoff``
+   * - power on the sustained workload, TT
+     - 135.8 mW, each tile at 11.31 mW
+     - ``r07_top_resignoff``, ``r03_tile_signoff``
+
+The specification's limit is 3% of the supply per rail for tile and top
+together, shared as 0.5% in the tile and 2.5% in the top, because the drops
+of the two levels add. The figures are static drops at 0.70 V, with each
+256x128 SRAM at 3 mW and each 128x64 SRAM at 1.5 mW, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - tile (limit 0.5%)
+     - top (limit 2.5%)
+     - block (limit 3%)
+     - not used by the block
+     - run
+   * - ``VDD``
+     - 0.10%
+     - 0.93% (6.5 mV)
+     - 1.03%
+     - 1.97%
+     - ``r03_tile_signoff``, ``r07_top_resignoff``
+   * - ``VSS``
+     - 0.07%
+     - 0.80% (5.6 mV)
+     - 0.87%
+     - 2.13%
+     - ``r03_tile_signoff``, ``r07_top_resignoff``
+
+Clocks
+------
+
+``clk`` (889 ps) clocks every register of the top and the tiles and the six
+SRAMs, except the ``reg_clk`` half of the register bridge. ``reg_clk``
+(4.0 ns) is asynchronous to it. In the ``shift`` mode both run at 5.0 ns on
+the same trees. Each clock has one tree from its pin. Inside, the top's tree
+reaches each tile's clock pin early by the tile's own insertion delay, so that
+the tiles' registers line up with the top's (MLSE block specification,
+section "Clocks, resets and scan"). Both clock pins were timed with a
+``BUFx4_ASAP7_75t_R`` driving them, as every other port was.
+
+The insertion delay below is the mean clock arrival at the block's registers,
+from the edge at the pin. It is the reference of every port budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean insertion delay (ps)
+     - port registers, worst off the mean (ps)
+     - run
+   * - ``clk``
+     - SS
+     - 408.7
+     - 11.1
+     - ``r07_top_resignoff``
+   * - ``clk``
+     - TT
+     - 303.4
+     - 10.3
+     - ``r07_top_resignoff``
+   * - ``clk``
+     - FF
+     - 243.3
+     - 9.7
+     - ``r07_top_resignoff``
+   * - ``reg_clk``
+     - SS
+     - 106.1
+     - 8.4
+     - ``r07_top_resignoff``
+   * - ``reg_clk``
+     - TT
+     - 80.6
+     - 7.4
+     - ``r07_top_resignoff``
+   * - ``reg_clk``
+     - FF
+     - 66.5
+     - 6.7
+     - ``r07_top_resignoff``
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``clk``
+     - ``reg_clk``
+     - run
+   * - skew over all registers, SS
+     - 39.5 ps
+     - 26.2 ps (with the 5% derate between early and late)
+     - ``r07_top_resignoff``
+   * - worst slew on a clock pin, TT
+     - 36.2 ps (limit 60 ps)
+     - 36.2 ps (limit 60 ps)
+     - ``r07_top_resignoff``
+
+Balance your tree to the block's registers, not to its clock pin. Take
+``clk`` as a sink that is early by the mean insertion delay of each corner,
+in the same way that the top takes its tiles' pins. Your registers that drive
+and take the ``in_`` and ``out_`` ports then see the same edge as the block's
+registers, and any difference comes out of the port budgets below. The
+``reg_clk`` tree needs no alignment with ``clk``. Only the ``reg_`` ports
+count from its mean insertion delay.
+
+Port budgets
+------------
+
+Each budget is the time outside the block, counted from the mean clock
+arrival at the block's registers at the corner being timed. An input delay
+of 355 ps means that your side must deliver ``in_data`` within 355 ps of the
+edge at the block's registers, and the block keeps the rest of the cycle, less
+the uncertainty. The minimum delays are 0, so an input must not change before
+that edge and an output changes no earlier than it. Hold at your own
+registers must be met by your own wiring. Setup uncertainty is 27 ps, hold
+uncertainty 8 ps and the derate 5% in both modes, and every input is driven by
+a ``BUFx4_ASAP7_75t_R`` and every output loaded with 10 fF. Figures are in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - clock
+     - input, latest and earliest
+     - output, latest and earliest
+   * - ``in_valid``, ``in_start``, ``in_data``
+     - ``func``
+     - ``clk``
+     - 355, 0
+     -
+   * - ``out_valid``, ``out_data``, ``out_window``, ``out_word``
+     - ``func``
+     - ``clk``
+     -
+     - 400, 0
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``func``
+     - ``reg_clk``
+     - 2000, 0
+     -
+   * - ``reg_ack``, ``reg_rdata``
+     - ``func``
+     - ``reg_clk``
+     -
+     - 2000, 0
+   * - ``rst_n``, ``reg_rst_n``
+     - both
+     - own clock
+     - asynchronous, at most 889 from the pin to the synchronizer, hold not
+       timed
+     -
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``func``
+     - none
+     - ``scan_en`` held at 0, ``scan_in`` at most 889 to the first flop, hold
+       not timed
+     - at most 889 from the last flop, hold not timed
+   * - every port
+     - ``shift``
+     - ``reg_clk`` for the ``reg_`` ports and scan bit 20, ``clk`` for the
+       others
+     - 2000, 0
+     - 2000, 0
+
+The register port has its own clock. Its ports are timed only against
+``reg_clk``, and the crossings between the two clocks are inside the register
+bridge, bounded by one core period. Sign-off's ``sdc`` and ``slack`` checks
+passed on these budgets in ``r07_top_resignoff``, with a worst output setup
+slack of 53.2 ps (``scan_out[1]``, ``func``, SS) and a worst output hold
+slack of 94.2 ps (``scan_out[20]``, ``shift``, FF).
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` are active low and asynchronous at the pins. Each
+passes a two-flop synchronizer in its own domain, so its clock must run while
+it is low, and both its assertion and its release take effect a few cycles
+after the pin changes. The MLSE block interface gives every rule in section
+"Resets".
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - applied alone
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - Resets the core and the tiles, parameter sets and tables included.
+       Windows in flight are lost, input beats are ignored and register
+       requests are held unserved until the core leaves reset.
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles
+     - Resets the register bridge. An access in progress is not acknowledged,
+       and the core keeps deciding.
+
+At power-up you apply both, each for at least its minimum length. The
+interface sets no order between them, because each works alone. Input beats
+are taken from the 8th ``clk`` cycle after ``rst_n`` rises, and a register
+request is served once both domains are out of reset. The testbench runs
+each reset alone in mid-traffic and both together at their minimum lengths,
+and a four-state simulation of the routed top from an unknown start found
+every control output known in the 400 cycles after release
+(``r07_top_resignoff``).
+
+Scan
+----
+
+The block has 21 chains with a port pair each, ``scan_in[n]`` and
+``scan_out[n]``, and one ``scan_en`` (active high) for all. Both clocks shift
+at 5.0 ns (200 MHz) in the ``shift`` mode. ``scan_en`` is timed only in that
+mode, with 2.0 ns like every port, so change it only while the clocks run at
+the shift period. In the ``func`` mode it must stay at 0. Chains never mix
+``clk`` and ``reg_clk``, so chain 20 shifts on ``reg_clk``. The MLSE block
+interface assigns the chains in section "Scan".
+
+Some chains come out inverted, counted from ``scan_in`` to ``scan_out``. The
+longest chain takes 2,443 shift cycles to load (12.2 us at 200 MHz).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - registers
+     - flops each
+     - output
+     - run
+   * - even, 0 to 14
+     - first chain of ``u_tile_n``, n = chain / 2
+     - 2,146
+     - true
+     - ``r07_top_resignoff``
+   * - odd, 1 to 15
+     - second chain of ``u_tile_n``, n = (chain - 1) / 2
+     - 2,145
+     - inverted
+     - ``r07_top_resignoff``
+   * - 16, 17, 18
+     - the top's ``clk`` registers
+     - 2,443
+     - inverted
+     - ``r07_top_resignoff``
+   * - 19
+     - the top's ``clk`` registers
+     - 2,442
+     - true
+     - ``r07_top_resignoff``
+   * - 20
+     - the top's ``reg_clk`` registers
+     - 74
+     - true
+     - ``r07_top_resignoff``
+
+The chains are stitched by location after a first global placement
+(``flow/common/scan_stitch.tcl``, called from each level's
+``place_stitch.tcl``), and each chain ends on a register with a synchronous
+reset, so every ``scan_out`` is known after reset. The order is not written to
+a file of its own, such as a scan DEF. It exists only as the connections of
+the routed netlists, so for test patterns you read it from the routed top
+netlist with the tile's routed netlist. ``scripts/scan_chains.py`` traces
+every chain through both and prints its length and polarity, which gives the
+table above. A scan shift simulation of the routed top with its tiles
+shifted 2,955 cycles and compared at least 512 bits on every chain
+(``r07_top_resignoff``).
+
+Tile abstract
+-------------
+
+You can also place ``mlse_tile`` on its own, as the top does. Its interface
+is given in the MLSE block interface, section "Tile interface", and its
+floorplan in the MLSE block specification, section "Tile floorplan". The die
+is 78.147 x 78.147 um (``r03_tile_signoff``). The abstract blocks M1 to M6
+over the whole outline, so only M7 and above are free over it.
+
+Every signal pin is on the east edge on M4. Positions below are in um from the
+tile's south edge, in the R0 orientation (``r03_tile_signoff``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - span (um)
+   * - ``dec_valid``, ``dec_slot``, ``dec_word``, ``dec_data``
+     - y 7.44 to 21.29
+   * - ``scan_in``, ``rst_n``, ``clk``, ``scan_en``, ``scan_out``
+     - y 37.78 to 38.95
+   * - ``feed_valid``, ``feed_start``, ``feed_bank``, ``feed_slot``,
+       ``feed_data``, ``tbl_valid``, ``tbl_bank``, ``tbl_addr``, ``tbl_data``
+     - y 48.72 to 59.11
+
+The supply pins are the tile's M6 straps, 28 of ``VDD`` and 28 of ``VSS``,
+0.288 um wide and 2.7 um apart on each rail, running from x 1.08 to 77.06 um.
+The first ``VDD`` strap is at y 1.83 um and the first ``VSS`` strap at
+y 1.45 um. Tap every strap from M7 at most 20 um apart, because the drop along
+a strap between taps is counted at neither level. The top taps them every
+10.08 um.
+
+The port budgets count from the mean clock arrival at the tile's registers,
+as at the top. They were derived from the top's spine registers and up to
+170 um of wire to the farthest tile (``flow/mlse_tile/port_budgets.tcl``).
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every port loaded with
+10 fF. The clock is 889 ps in ``func`` and 5.0 ns in ``shift``, with the same
+uncertainty and derate as the top and a 60 ps limit on the slew of every clock
+tree pin. Figures are in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - input, latest and earliest
+     - output, latest and earliest
+   * - ``feed_``, ``tbl_``, ``rst_n``, ``scan_en``, ``scan_in``
+     - ``func``
+     - 300, 20
+     -
+   * - ``dec_``, ``scan_out``
+     - ``func``
+     -
+     - 250, 0
+   * - every port
+     - ``shift``
+     - 2000, 0
+     - 2000, 0
+
+Place the tile's clock pin in your tree as a sink that is early by its
+insertion delay. The Liberty views give it as minimum and maximum clock tree
+paths, here read at a 20 ps slew on the clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mean insertion delay (ps)
+     - port registers, worst off the mean (ps)
+     - Liberty clock tree path, min to max (ps)
+     - run
+   * - SS
+     - 207.0
+     - 10.4
+     - 160.3 to 195.0
+     - ``r03_tile_signoff``
+   * - TT
+     - 149.0
+     - 7.8
+     - 120.8 to 145.4
+     - ``r03_tile_signoff``
+   * - FF
+     - 116.6
+     - 6.0
+     - 97.6 to 116.4
+     - ``r03_tile_signoff``
+
+Register skew is 22.1 ps at SS, the worst clock slew 31.2 ps at TT, and the
+tile's static drop 0.10% with the supply ideal on its M6 pins
+(``r03_tile_signoff``). The top is timed on these views, and flat timing
+across both levels with each tile's routed netlist and parasitics confirms
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - flat
+     - on the tile's views
+     - run
+   * - setup WNS, ``func``, SS
+     - 13.7
+     - 13.2
+     - ``r07_top_resignoff``
+   * - hold WNS, ``func``, FF
+     - 8.7
+     - 15.7
+     - ``r07_top_resignoff``
+   * - hold into the tiles, ``func``, FF
+     - 56.8
+     - 37.6
+     - ``r07_top_resignoff``
+
+What was not checked
+--------------------
+
+The SRAMs have only a typical timing view. They are timed with a 10% derate,
+and every path, power and drop figure that involves them is an estimate.
+
+DRC runs on windows of 10 um that sign-off draws, not on the whole die.
+Sign-off draws 36 of the tile's 64 windows (``r03_tile_signoff``) and 168 of
+the top's 840 (``r07_top_resignoff``). Further draws are being run, and the
+row below is filled in from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - windows
+     - drawn by sign-off
+     - drawn in all
+     - run
+   * - ``mlse_tile``
+     - 64
+     - 36
+     - **[to be filled]**
+     - ``r03_tile_signoff``, **[run to be filled]**
+   * - ``mlse_top``
+     - 840
+     - 168
+     - **[to be filled]**
+     - ``r07_top_resignoff``, **[run to be filled]**
+
+The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells'
+pins and extracted no device, took the SRAMs as their LEF pins, and at the top
+traced the tiles to their pins without checking inside them.
+
+The top's own timing rests on the tile's Liberty views. Flat timing covers the
+boundary, but with the layout flow's parasitics, not sign-off's extraction.
+Skew over all registers was reported at SS only, and at TT and FF only for the
+port registers.
+
+Scan was checked by shifting alone. No test patterns were generated, no
+capture cycle was simulated, and ``scan_en`` is not timed at the functional
+period.
+
+The figures come from the working build. A clean rebuild of the present top
+by ``make signoff`` has not been run as one command (``r07_top_resignoff``).
