@@ -63,7 +63,9 @@ run has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``.
        overflow the ring; discard count and flags
    * - ``test=swaps``
      - swaps back to back under traffic, refused shadow writes and
-       ``COMMIT``, and a swap with no traffic
+       ``COMMIT``, a swap at each engine's handover from one window to the
+       next with a second ``COMMIT`` right behind it, and a swap with no
+       traffic
    * - ``test=ties``
      - 88 windows on the tie set, so that every engine sees each of the 11
        tie windows (the three long-tie windows among them), then 16 on the
@@ -95,22 +97,42 @@ run has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``.
        for the first window offset after ``COMMIT`` that takes the new bank,
        repeated at two offsets either side
 
+The handover swaps in ``test=swaps`` take each engine in turn. Windows go
+to the engines below it, then, 96 cycles later, the handover window goes to
+the engine itself, and after another 96 cycles windows go to the engines
+above it. The next windows of the engines below it and the engine's second
+window are sent at once and queue. The ``COMMIT`` is timed so that the load
+completes in the gap after the handover window, and the run fails unless
+``SWAP_WINDOW`` names the first window after it. The engine then takes its
+second window, on the new bank, while its first window, the last one on the
+old bank, still runs, and a second ``COMMIT`` of the same set is already
+waiting for the old bank. That bank frees only 8 cycles after the handover
+window's last beat, so a load that started when the engine took its second
+window would overwrite the table of the first window's last samples. A tile
+that took the new bank tag before the first window ended would decide those
+samples against the new table. The handover windows and sets were chosen
+with the model so that the last decisions of each handover window change in
+both cases. Moved in steps of 8 cycles, the ``COMMIT`` still gave the
+intended ``SWAP_WINDOW`` at up to 52 cycles earlier or later than the run
+sends it, and at 60 cycles it did not, so the timing has about 50 cycles of
+margin each way.
+
 The same runs are started in both simulators by
 ``make -f tools/sim.mk bench``, which also runs ``test=resets`` from three
 random start states. In the sign-off bench check the twelve runs took
-12.2 s together in Verilator, on a machine with a load average of about 10,
-where the testbench before the long-tie windows and the bisection took
-10.7 s. ``test=swap_timing`` is the longest run at 2.8 s, and ``test=ties``
-takes 1.3 s. When nothing else was running the older testbench took 6.7 s.
+12.9 s together in Verilator, on a machine with a load average of about 7.
+``test=swap_timing`` is the longest run at 2.8 s, and ``test=swaps`` takes
+2.0 s, of which the handover swaps take 1.1 s (12,600 cycles). Before the
+handover swaps, the twelve runs took 12.2 s at a load average of about 10.
 
 Mutants and coverage
 --------------------
 
-The mutant figures come from ``signoff run --only bench,mutants`` on the
-final testbench, at both levels. The landing checks (``make ci``) on that
-testbench repeated both: the same mutants were caught, and coverage came to
-98.7% of lines and 98.5% of branches at the top and 100% of both in the
-tile.
+The mutant and coverage figures come from ``signoff run --only
+mutants,coverage`` at both levels on the testbench with the handover swaps,
+after ``signoff run --only design,bench`` had passed at the top. The top's
+mutant check took 995 s. Before the handover swaps the top caught 27 of 30
+mutants and 18 of 20 in control logic, and the other figures were the same.
 
 .. list-table::
    :header-rows: 1
@@ -121,8 +143,8 @@ tile.
      - lines covered
      - branches covered
    * - ``mlse_top``
-     - 27 of 30 (bar 26)
-     - 18 of 20 (bar 14)
+     - 28 of 30 (bar 26)
+     - 19 of 20 (bar 14)
      - 98.7%
      - 98.5%
    * - ``mlse_tile``
@@ -141,8 +163,18 @@ cycle (a window sent 112 cycles after the ``COMMIT`` request), and with the
 mutant the run fails there with ``STATUS.SWAP_VALID never set after a
 swap``.
 
-The mutants that still survive are listed here as known weaknesses of the
-testbench:
+The handover swaps in ``test=swaps`` catch top mutants 104 and 12. Mutant
+104 overwrites lane 6's record of its running window's bank when the lane
+takes its next window, so the second load starts about 60 cycles early and
+changes words 12 and 13 of engine 6's handover window (window 175). Mutant
+12 makes tile 5 take the bank tag on every beat, so the last samples of a
+window are decided against the next window's table, and word 13 of windows
+160 and 189 differs. A copy of the RTL with each mutation made by hand fails
+the run in the same windows, and the same mutation in each of the other
+lanes or tiles fails it in that engine's handover.
+
+The mutants that still survive are listed here. None of them can be seen at
+the ports under the interface rules:
 
 .. list-table::
    :header-rows: 1
@@ -152,40 +184,33 @@ testbench:
      - why no run catches it
    * - top 9
      - the reset value of the tile's ``dec_data``
-     - the top reads ``dec_data`` only with ``dec_valid``, so no port of
-       ``mlse_top`` shows it
-   * - top 12
-     - the tile takes the bank tag on every beat, not only on the start beat
-     - every word of a window carries the same bank tag, so the tag never
-       changes within a window
+     - equivalent at every port of ``mlse_top``. The top reads ``dec_data``
+       only after ``dec_valid``, and the first ``dec_valid`` after reset
+       brings a new word
    * - top 2
      - bit 3 of the slot tag of prefetch word 2 inverted in lane 2
-     - the tile reads the slot only with ``feed_start``, and a window's first
-       word always lands in prefetch word 0, because every window is 32
-       words and the pointers are reset together
+     - equivalent at every port of ``mlse_top``. The tile reads the slot only
+       with ``feed_start``, and a window's first word always lands in
+       prefetch word 0, because every window is 32 words and the pointers are
+       reset together
    * - top 108
      - bit 1 of the retire timer's next value inverted in lane 5
      - equivalent at every port. The timer then counts 10, 11, 8, 5, 6, 7, 4,
        1 after a window and reaches 1 in the same cycle as before, and while
        idle it cycles through 0, 2 and 3 without reaching 1. The proof did not
        finish within its time limit
-   * - top 104
-     - a second window's bank record overwrites the first in lane 6
-     - a window's bank can then be released while it is still fed, which
-       shows only if a load writes that bank with a different set in that
-       time. That needs a second swap to another set within one window's
-       feed time (512 cycles) of the first, while lane 6 holds two records,
-       and no run combines these
    * - tile 21
      - the write enable of table entry 63 stuck at 1
      - entry 63 is the last written in every load, so the extra writes are
-       overwritten
+       overwritten, and the top never loads a bank that a window reads
    * - tile 9
      - one table entry's clock gate on an inverted clock
-     - the entry is written and read as before at the ports' resolution
+     - the entry is written half a cycle early, during a load into a bank that
+       no window reads, so it is read as before at the ports' resolution
 
-Coverage left out a feed-channel case, the register bridge's default branch
-and the counters' saturation at 0xFFFF, which no run reaches.
+Coverage left out the feed channel's dispatch in the cycle that a window
+retires, the register bridge's default branch and the counters' saturation
+at 0xFFFF, which no run reaches.
 
 Not verified yet
 ----------------

@@ -12,6 +12,11 @@ module mlse_top_tb;
   localparam int SWAP_SETTLE = 640;
   localparam int SWAP_SECOND_GAP = 400;
   localparam int SWAP_OFFSET_LIMIT = 384;
+  // Start an engine's handover window late enough that the window below it retires
+  // first, and commit so that the load completes in the gap after that window.
+  localparam int HANDOVER_LEAD = 96;
+  localparam int HANDOVER_GAP = 96;
+  localparam int HANDOVER_COMMIT = 44;
   localparam int SET_ZERO = 0;
   localparam int SET_TYPICAL = 1;
   localparam int SET_CHIRP = 2;

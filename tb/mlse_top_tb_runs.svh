@@ -57,8 +57,55 @@
     check_counters();
   endtask
 
+  // Swap between two windows of one engine, then commit again at once. The
+  // engines below it and the engine itself take windows on the old bank, and
+  // the engines above it take theirs on the new one. The engine's second window
+  // queues behind the next windows of the engines below it, so the engine takes
+  // it while its first window, the last one on the old bank, still runs, and the
+  // second load must wait until 8 cycles after that window's last beat.
+  task automatic handover_swap(input int engine, input int set, input int content);
+    int unsigned first_new;
+    int unsigned commit_at;
+    fork
+      load_set(set);
+      drain();
+    join
+    phase($sformatf("engine %0d hands window content %0d over to set %0d", engine, content, set));
+
+    // Queue the windows in the order that the engines take them
+    first_new = next_q + engine + 1;
+    for (int e = 0; e < engine; e++)
+      push_window((content + 1 + e) % WINDOWS);
+    push_idle(HANDOVER_LEAD);
+    push_window(content);
+    push_idle(HANDOVER_GAP);
+    for (int e = engine + 1; e < 8; e++)
+      push_window((content + 9 + e) % WINDOWS);
+    for (int e = 0; e < engine; e++)
+      push_window((content + 17 + e) % WINDOWS);
+    push_window((content + 25) % WINDOWS);
+
+    // Commit so that the load completes between the engine's window and the next one
+    commit_at = cycle + BEATS * engine + HANDOVER_LEAD - HANDOVER_COMMIT;
+    while (cycle < commit_at)
+      @(negedge clk);
+    commit();
+    wait_loaded();
+    resolve_swap(first_new);
+
+    // The second swap loads the same set, so no window's set depends on where it
+    // takes effect, and its SWAP_WINDOW is left unchecked.
+    commit();
+    wait_loaded();
+    swap_waiting = 0;
+  endtask
+
   // Parameter swaps under traffic and without it
   task automatic run_swaps();
+    // The model shows that the last decisions of each handover window, under the
+    // set before the swap, change when its last samples meet the new set.
+    int handover_sets [] = '{SET_RANDOM, SET_CHIRP, SET_TIES, SET_TYPICAL, SET_RANDOM, SET_TIES, SET_RANDOM, SET_CHIRP};
+    int handover_contents [] = '{50, 55, 43, 51, 42, 55, 51, 55};
     logic [31:0] status;
     int unsigned first;
     phase("traffic at one per 64 cycles; swap to the typical set");
@@ -90,6 +137,11 @@
     check_active(SET_RANDOM);
     phase("swap to the ties set");
     swap_to_set(SET_TIES);
+    drain();
+    check_counters();
+    phase("swap at each engine's handover, with a second COMMIT right behind it");
+    foreach (handover_sets[e])
+      handover_swap(e, handover_sets[e], handover_contents[e]);
     drain();
     check_counters();
     phase("clear REFUSED and REFUSAL_COUNT");
