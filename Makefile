@@ -69,13 +69,14 @@ ci_flow:
 	$(MAKE) --no-print-directory -j1 tile_synth tile_place tile_equiv tile_early tile_check tile_views top_synth top_early_synth
 
 # Both levels from the sources to GDS, each with its full sign-off run and
-# its own checks, the top's with flat timing
+# its own checks, the top's with flat timing. RELEASE=1 runs both sign-off
+# runs against the release bars.
 .PHONY: signoff
+SIGNOFF_RELEASE = $(if $(filter 1,$(RELEASE)),--release)
 signoff:
-	$(MAKE) --no-print-directory tile_signoff
-	$(MAKE) --no-print-directory tile_checks
+	$(MAKE) --no-print-directory tile_signoff SIGNOFF_ARGS="$(SIGNOFF_RELEASE)"
 	$(MAKE) --no-print-directory tile_views
-	$(MAKE) --no-print-directory top_signoff
+	$(MAKE) --no-print-directory top_signoff TOP_SIGNOFF_ARGS="$(TOP_SIGNOFF_ARGS) $(SIGNOFF_RELEASE)"
 
 # Hand-off folders of both levels, from the databases that sign-off passed.
 # HANDOFF_ALLOW_UNSIGNED=1 writes them for a level without a passing run.
@@ -99,5 +100,5 @@ help:
 	@echo "make tile_cts | tile_grt | tile_route | tile_final | tile_views | tile_checks | tile_signoff"
 	@echo "make top_synth  | top_place  | top_equiv | top_early  | top_check"
 	@echo "make top_cts | top_grt | top_route | top_final | top_bumps | top_checks | flat_timing | top_signoff"
-	@echo "make signoff | ci | pictures"
+	@echo "make signoff [RELEASE=1] | ci | pictures"
 	@echo "make handoff [HANDOFF_ALLOW_UNSIGNED=1]"
