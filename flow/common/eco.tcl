@@ -80,6 +80,23 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $::env(ECO_HOLD_MARGIN)} {
         {*}[env_var_or_empty ECO_HOLD_ARGS]
 }
 
+# Give the paths from the input ports more hold where the level asks for
+# it, one buffer in front of each short end a round
+set input_extra [env_var_or_empty ECO_INPUT_HOLD_EXTRA]
+if {$input_extra eq ""} {
+    set input_extra 0
+}
+set input_target [expr {$::env(ECO_HOLD_MARGIN) + $input_extra}]
+for {set round 0} {$input_target > $::env(ECO_HOLD_MARGIN) && $round < 4} {incr round} {
+    set short [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -slack_max $input_target \
+        -group_path_count 10000 -endpoint_path_count 1]
+    if {[llength $short] == 0} break
+    puts "eco: $mode input hold round $round, [llength $short] ends under $input_target ps"
+    foreach path $short {
+        insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins [$path endpoint]
+    }
+}
+
 # Put a buffer in front of each end that hold repair left failing
 foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
     puts "eco: $mode hold still missed at [get_full_name [$path endpoint]]"

@@ -166,6 +166,11 @@ ECO_SETUP_MARGIN = 0
 # because the tiles' registers move the mean clock arrival that the port
 # budgets count from, and the flow's extraction reads hold 0.6 ps high
 ECO_HOLD_MARGIN = 9
+# Paths from the input ports get 10 ps more, because sign-off read the
+# sample input's hold 4.7 ps below the flow's extraction and flat timing a
+# further 9.9 ps below the top alone, where the ports' reference register
+# moves with the tiles' registers
+ECO_INPUT_HOLD_EXTRA = 10
 # Sign-off judges slew and load at their limits, on the same extracted wires
 ECO_SLEW_MARGIN = 0
 ECO_CAP_MARGIN = 0
