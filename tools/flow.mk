@@ -170,7 +170,8 @@ endef
 
 # Stamp the ECO's inputs with its settings, which the level's config keeps
 # out of the environment, so that a change of them reruns the ECO alone
-ECO_SETTINGS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOLD_BUFFER ECO_HOLD_ARGS
+ECO_SETTINGS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_INPUT_HOLD_EXTRA ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOLD_BUFFER \
+  ECO_HOLD_ARGS
 ECO_ENV = $(foreach name,$(ECO_SETTINGS),$(name)="$($(name))")
 ECO_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(FLOW_COMMON)/eco.tcl constraints/$(LEVEL)_shift.sdc
 
