@@ -13,16 +13,16 @@ mlse_tile,synth_cells,17418
 mlse_tile,timed_endpoints,17610
 mlse_tile,wire_length_um,102924
 mlse_top,bench_decided_per_cycle,7
-mlse_top,cell_area_um2,7371.62
+mlse_top,cell_area_um2,6431.24
 mlse_top,core_area_um2,81233.8
 mlse_top,die_area_um2,82490.5
 mlse_top,excepted_endpoints,2028
 mlse_top,exceptions,18
-mlse_top,hold_slack_ns,0.015074
+mlse_top,hold_slack_ns,0.008373
 mlse_top,max_delays_ns,0.889
 mlse_top,period_ns,0.889
-mlse_top,power_mw,135.807
-mlse_top,setup_slack_ns,0.018906
+mlse_top,power_mw,135.346
+mlse_top,setup_slack_ns,0.03182
 mlse_top,synth_cells,25532
 mlse_top,timed_endpoints,42132
-mlse_top,wire_length_um,547131
+mlse_top,wire_length_um,528604

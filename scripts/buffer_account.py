@@ -18,6 +18,7 @@ KINDS = [
     ("wire", "design repair"),
     ("input", "port buffers"),
     ("output", "port buffers"),
+    ("buf", "hold padding of input ports"),
 ]
 
 PATHS = [
