@@ -182,9 +182,6 @@ run counted in.
    * - setup at SS, shift (ps)
      - 77.7
      - 67.0
-   * - hold at SS (ps)
-     - 45.1
-     - 35.9
    * - hold at FF (ps)
      - 15.1
      - 8.4
@@ -199,9 +196,9 @@ run counted in.
      - 57.6
 
 Hold at FF is now led by the reorder SRAM's data inputs at 8.4 ps, and the
-sample input's paths meet it with more. The power moved by 0.3%, because
-the buffers were mostly small and on nets that switch little in the
-workload, and the scan chains' buffers do not switch in function. The
-first sign-off of this layout was started beside the tile's own run, which
-emptied its report folder, and ``levels`` failed on it; a second run after
-the tile's passed.
+sample input's paths meet it with more. Power fell by 0.3% only; where the
+removed buffers' power went was not analysed. A first sign-off, of the
+layout before the input ports got their padding, was started beside the
+tile's own run, which empties its report folder, and ``levels`` failed
+there (it gave setup +31.8 ps and hold +4.4 ps, on ``in_data[107]``). The
+run of this layout was started after the tile's had ended.
