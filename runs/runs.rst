@@ -100,3 +100,53 @@ confirms them.
      - 7,372 cells, die 82,490
      - 49,999 placed
      - r07_top_resignoff
+   * - mlse_tile
+     - GDS through the post-route ECO (no change)
+     - 21.9 (flow)
+     - 0
+     - 18.3 (flow)
+     - 0
+     - 0
+     - die 6,107
+     - 20,299 placed
+     - r08_eco_stage
+   * - mlse_top
+     - GDS through the post-route ECO (114 buffers)
+     - 31.9 (flow)
+     - 0
+     - 10.4 (flow)
+     - 0
+     - 0
+     - die 82,490
+     - 36,581 placed
+     - r08_eco_stage
+   * - mlse_tile
+     - full sign-off with ``--record`` (PASS)
+     - 28.6
+     - 0
+     - 18.4
+     - 0
+     - 0
+     - 3,370 cells, die 6,107
+     - 20,299 placed
+     - r09_top_buffers
+   * - mlse_top
+     - GDS after the buffer fixes, full sign-off with ``--record`` (PASS)
+     - 31.8
+     - 0
+     - 8.4
+     - 0
+     - 0
+     - 6,431 cells, die 82,490
+     - 36,581 placed
+     - r09_top_buffers
+   * - mlse_tile
+     - DRC on six further draws, 64 of 64 windows
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - r10_drc_windows
