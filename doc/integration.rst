@@ -10,10 +10,9 @@ scan ports to the chip's test controller. The ports and registers are
 specified in the MLSE block interface, and the algorithm, floorplan and
 clocking in the MLSE block specification.
 
-The measured figures come from the signed-off layouts, ``r03_tile_signoff``
-for the tile and ``r07_top_resignoff`` for the top, which ``runs/``
-describes. Every table names its run, so that its figures can be replaced
-from a later rebuild.
+The measured figures come from the signed-off layouts of both levels in run
+``r11_release_1_0``, which ``runs/`` describes. Every table names its run, so
+that its figures can be replaced from a later rebuild.
 
 Hand-off views
 --------------
@@ -45,6 +44,15 @@ levels get the same set of views.
    * - database
      - the final layout database
 
+The views are written after the post-route ECO, which times the routed
+layout on its extracted wires and repairs only the ends that miss their
+margin. In the tile it changed nothing. In the top it added 114 buffers,
+resized 10 cells and rerouted 225 nets, which took hold at FF from -2.3 ps
+to +10.4 ps on the layout flow's extraction. Of these buffers, 90 give the
+paths from the input ports 10 ps of hold beyond the margin, 87 of them on
+the sample input, because flat timing reads those paths lower than the top
+alone (``r11_release_1_0``, with the stage described in ``r08_eco_stage``).
+
 Outline and pins
 ----------------
 
@@ -61,13 +69,19 @@ and the tiles and SRAMs are fixed macros inside the core.
      - run
    * - die
      - 239.436 x 344.520 um (82,490 um2)
-     - ``r07_top_resignoff``
+     - ``r11_release_1_0``
    * - core
      - 237.276 x 342.360 um
-     - ``r07_top_resignoff``
+     - ``r11_release_1_0``
    * - channels between tiles
      - 9.84 to 9.89 um
-     - ``r07_top_resignoff``
+     - ``r11_release_1_0``
+   * - placed cells
+     - 36,567 in the top and 20,299 in each tile, 198,959 in all
+     - ``r11_release_1_0``
+   * - logic cells of both levels, buffers and ties aside
+     - 164,846
+     - ``r11_release_1_0``
 
 Pins sit on three edges. The sample input enters through the middle channel
 of the west tile column and the decision output leaves through the middle
@@ -89,22 +103,22 @@ change with a rebuild. Take the exact places from the hand-off LEF.
      - ``in_valid``, ``in_start``, ``in_data``
      - M4 and M6
      - y 167.82 to 176.56
-     - ``r07_top_resignoff``
+     - ``r11_release_1_0``
    * - east
      - ``out_valid``, ``out_data``, ``out_window``, ``out_word``
      - M4 and M6
      - y 167.82 to 176.56
-     - ``r07_top_resignoff``
+     - ``r11_release_1_0``
    * - south
      - ``reg_clk``, ``reg_rst_n`` and the other ``reg_`` ports
      - M5
      - x 79.79 to 119.63
-     - ``r07_top_resignoff``
+     - ``r11_release_1_0``
    * - south
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - M5
      - x 119.72 to 159.66
-     - ``r07_top_resignoff``
+     - ``r11_release_1_0``
 
 Every layer from M1 to M9 is used over the outline: signals up to M7 in the
 spine, the M7 supply taps over the tiles, and the M8 and M9 mesh everywhere.
@@ -127,20 +141,20 @@ describes the grid in section "Top floorplan".
      - direction
      - strap width
      - pitch of each rail
-     - first ``VDD`` and ``VSS`` strap (um)
+     - centre of the first ``VDD`` and ``VSS`` strap (um)
      - run
    * - M9
      - vertical
      - 1.6 um
      - 10 um
      - x 7.08 and 2.08
-     - ``r07_top_resignoff``
+     - ``r11_release_1_0``
    * - M8
      - horizontal
      - 1.6 um
      - 10 um
      - y 7.08 and 2.08
-     - ``r07_top_resignoff``
+     - ``r11_release_1_0``
 
 Sign-off judged the static drop with bumps of each rail on a 50 um pitch,
 ``VDD`` and ``VSS`` alternating on 25 um sites like a checkerboard, each bump
@@ -159,13 +173,13 @@ writes the feed points from the grid database).
      - run
    * - bump pads over the block
      - 59 ``VDD``, 58 ``VSS``
-     - ``r07_top_resignoff``
+     - ``r11_release_1_0``
    * - feed points on M9
      - 236 ``VDD``, 232 ``VSS``
-     - ``r07_top_resignoff``
-   * - power on the sustained workload, TT
-     - 135.8 mW, each tile at 11.31 mW
-     - ``r07_top_resignoff``, ``r03_tile_signoff``
+     - ``r11_release_1_0``
+   * - power on the sustained workload, TT, glitches left out
+     - 135.3 mW, each tile at 11.31 mW
+     - ``r11_release_1_0``
 
 The specification's limit is 3% of the supply per rail for tile and top
 together, shared as 0.5% in the tile and 2.5% in the top, because the drops
@@ -183,16 +197,16 @@ of the two levels add. The figures are static drops at 0.70 V, with each
      - run
    * - ``VDD``
      - 0.10%
-     - 0.93% (6.5 mV)
-     - 1.03%
-     - 1.97%
-     - ``r03_tile_signoff``, ``r07_top_resignoff``
+     - 0.92% (6.5 mV)
+     - 1.02%
+     - 1.98%
+     - ``r11_release_1_0``
    * - ``VSS``
      - 0.07%
      - 0.80% (5.6 mV)
      - 0.87%
      - 2.13%
-     - ``r03_tile_signoff``, ``r07_top_resignoff``
+     - ``r11_release_1_0``
 
 Clocks
 ------
@@ -207,7 +221,10 @@ section "Clocks, resets and scan"). Both clock pins were timed with a
 ``BUFx4_ASAP7_75t_R`` driving them, as every other port was.
 
 The insertion delay below is the mean clock arrival at the block's registers,
-from the edge at the pin. It is the reference of every port budget.
+from the edge at the pin, and is the same in both modes. It is the reference
+of every port budget. The registers at the ports lie a little off that mean,
+and further in the ``shift`` mode, where the registers at the scan ports
+count too.
 
 .. list-table::
    :header-rows: 1
@@ -215,38 +232,50 @@ from the edge at the pin. It is the reference of every port budget.
    * - clock
      - corner
      - mean insertion delay (ps)
-     - port registers, worst off the mean (ps)
+     - port registers, worst off the mean, ``func`` (ps)
+     - port registers, worst off the mean, ``shift`` (ps)
      - run
    * - ``clk``
      - SS
-     - 408.7
-     - 11.1
-     - ``r07_top_resignoff``
+     - 408.8
+     - 11.9
+     - 16.4
+     - ``r11_release_1_0``
    * - ``clk``
      - TT
-     - 303.4
-     - 10.3
-     - ``r07_top_resignoff``
+     - 303.7
+     - 11.5
+     - 14.4
+     - ``r11_release_1_0``
    * - ``clk``
      - FF
-     - 243.3
-     - 9.7
-     - ``r07_top_resignoff``
+     - 243.7
+     - 10.6
+     - 13.7
+     - ``r11_release_1_0``
    * - ``reg_clk``
      - SS
-     - 106.1
-     - 8.4
-     - ``r07_top_resignoff``
+     - 105.4
+     - 8.5
+     - 8.5
+     - ``r11_release_1_0``
    * - ``reg_clk``
      - TT
-     - 80.6
-     - 7.4
-     - ``r07_top_resignoff``
+     - 80.1
+     - 7.6
+     - 7.6
+     - ``r11_release_1_0``
    * - ``reg_clk``
      - FF
-     - 66.5
-     - 6.7
-     - ``r07_top_resignoff``
+     - 66.2
+     - 7.0
+     - 7.0
+     - ``r11_release_1_0``
+
+The skew and slew below are read at the clock pins of the top's own
+registers, 9,771 on ``clk`` and 74 on ``reg_clk``, with no derate. The tiles'
+registers are not among them, and the tile's own figures are given under
+"Tile abstract".
 
 .. list-table::
    :header-rows: 1
@@ -256,13 +285,25 @@ from the edge at the pin. It is the reference of every port budget.
      - ``reg_clk``
      - run
    * - skew over all registers, SS
-     - 39.5 ps
-     - 26.2 ps (with the 5% derate between early and late)
-     - ``r07_top_resignoff``
-   * - worst slew on a clock pin, TT
-     - 36.2 ps (limit 60 ps)
-     - 36.2 ps (limit 60 ps)
-     - ``r07_top_resignoff``
+     - 37.1 ps
+     - 12.2 ps
+     - ``r11_release_1_0``
+   * - skew over all registers, TT
+     - 30.8 ps
+     - 10.9 ps
+     - ``r11_release_1_0``
+   * - skew over all registers, FF
+     - 29.7 ps
+     - 10.1 ps
+     - ``r11_release_1_0``
+   * - worst slew at a register clock pin, SS
+     - 44.1 ps
+     - 33.4 ps
+     - ``r11_release_1_0``
+   * - worst slew at a register clock pin, TT (limit 60 ps)
+     - 35.6 ps
+     - 26.0 ps
+     - ``r11_release_1_0``
 
 Balance your tree to the block's registers, not to its clock pin. Take
 ``clk`` as a sink that is early by the mean insertion delay of each corner,
@@ -335,9 +376,32 @@ a ``BUFx4_ASAP7_75t_R`` and every output loaded with 10 fF. Figures are in ps.
 The register port has its own clock. Its ports are timed only against
 ``reg_clk``, and the crossings between the two clocks are inside the register
 bridge, bounded by one core period. Sign-off's ``sdc`` and ``slack`` checks
-passed on these budgets in ``r07_top_resignoff``, with a worst output setup
-slack of 53.2 ps (``scan_out[1]``, ``func``, SS) and a worst output hold
-slack of 94.2 ps (``scan_out[20]``, ``shift``, FF).
+passed on these budgets in ``r11_release_1_0``. The worst slacks that the
+block leaves on them in the ``func`` mode are below, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - worst setup slack
+     - worst hold slack
+     - run
+   * - ``in_data``
+     - 154.7 (``in_data[20]``, SS)
+     - 14.2 (``in_data[117]``, FF)
+     - ``r11_release_1_0``
+   * - ``out_valid``, ``out_data``, ``out_window``, ``out_word``
+     - 86.2 (``out_data[10]``, SS)
+     - 101.9 (``out_data[37]``, FF)
+     - ``r11_release_1_0``
+   * - ``reg_ack``, ``reg_rdata``
+     - 1,667.1 (``reg_rdata[8]``, SS)
+     - 80.3 (``reg_rdata[29]``, FF)
+     - ``r11_release_1_0``
+   * - ``scan_out``, at most 889 from the last flop
+     - 181.8 (``scan_out[12]``, SS)
+     - not timed
+     - ``r11_release_1_0``
 
 Resets
 ------
@@ -371,7 +435,7 @@ request is served once both domains are out of reset. The testbench runs
 each reset alone in mid-traffic and both together at their minimum lengths,
 and a four-state simulation of the routed top from an unknown start found
 every control output known in the 400 cycles after release
-(``r07_top_resignoff``).
+(``r11_release_1_0``).
 
 Scan
 ----
@@ -399,27 +463,27 @@ longest chain takes 2,443 shift cycles to load (12.2 us at 200 MHz).
      - first chain of ``u_tile_n``, n = chain / 2
      - 2,146
      - true
-     - ``r07_top_resignoff``
+     - ``r11_release_1_0``
    * - odd, 1 to 15
      - second chain of ``u_tile_n``, n = (chain - 1) / 2
      - 2,145
      - inverted
-     - ``r07_top_resignoff``
+     - ``r11_release_1_0``
    * - 16, 17, 18
      - the top's ``clk`` registers
      - 2,443
      - inverted
-     - ``r07_top_resignoff``
+     - ``r11_release_1_0``
    * - 19
      - the top's ``clk`` registers
      - 2,442
      - true
-     - ``r07_top_resignoff``
+     - ``r11_release_1_0``
    * - 20
      - the top's ``reg_clk`` registers
      - 74
      - true
-     - ``r07_top_resignoff``
+     - ``r11_release_1_0``
 
 The chains are stitched by location after a first global placement
 (``flow/common/scan_stitch.tcl``, called from each level's
@@ -431,7 +495,7 @@ netlist with the tile's routed netlist. ``scripts/scan_chains.py`` traces
 every chain through both and prints its length and polarity, which gives the
 table above. A scan shift simulation of the routed top with its tiles
 shifted 2,955 cycles and compared at least 512 bits on every chain
-(``r07_top_resignoff``).
+(``r11_release_1_0``).
 
 Tile abstract
 -------------
@@ -439,11 +503,12 @@ Tile abstract
 You can also place ``mlse_tile`` on its own, as the top does. Its interface
 is given in the MLSE block interface, section "Tile interface", and its
 floorplan in the MLSE block specification, section "Tile floorplan". The die
-is 78.147 x 78.147 um (``r03_tile_signoff``). The abstract blocks M1 to M6
+is 78.147 x 78.147 um (``r11_release_1_0``). The abstract blocks M1 to M6
 over the whole outline, so only M7 and above are free over it.
 
-Every signal pin is on the east edge on M4. Positions below are in um from the
-tile's south edge, in the R0 orientation (``r03_tile_signoff``).
+Every signal pin is on the east edge on M4. Each span below runs from the
+lower edge of its lowest pin shape to the upper edge of its highest, in um
+from the tile's south edge, in the R0 orientation (``r11_release_1_0``).
 
 .. list-table::
    :header-rows: 1
@@ -460,10 +525,10 @@ tile's south edge, in the R0 orientation (``r03_tile_signoff``).
 
 The supply pins are the tile's M6 straps, 28 of ``VDD`` and 28 of ``VSS``,
 0.288 um wide and 2.7 um apart on each rail, running from x 1.08 to 77.06 um.
-The first ``VDD`` strap is at y 1.83 um and the first ``VSS`` strap at
-y 1.45 um. Tap every strap from M7 at most 20 um apart, because the drop along
-a strap between taps is counted at neither level. The top taps them every
-10.08 um.
+The centre of the first ``VDD`` strap is at y 1.98 um and that of the first
+``VSS`` strap at y 1.59 um (``r11_release_1_0``). Tap every strap from M7 at
+most 20 um apart, because the drop along a strap between taps is counted at
+neither level. The top taps them every 10.08 um.
 
 The port budgets count from the mean clock arrival at the tile's registers,
 as at the top. They were derived from the top's spine registers and up to
@@ -495,7 +560,8 @@ tree pin. Figures are in ps.
 
 Place the tile's clock pin in your tree as a sink that is early by its
 insertion delay. The Liberty views give it as minimum and maximum clock tree
-paths, here read at a 20 ps slew on the clock pin.
+paths, here read for a rising edge at a 20 ps slew on the clock pin. The
+insertion delay and the port registers' figures are the same in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -509,23 +575,28 @@ paths, here read at a 20 ps slew on the clock pin.
      - 207.0
      - 10.4
      - 160.3 to 195.0
-     - ``r03_tile_signoff``
+     - ``r11_release_1_0``
    * - TT
      - 149.0
      - 7.8
      - 120.8 to 145.4
-     - ``r03_tile_signoff``
+     - ``r11_release_1_0``
    * - FF
      - 116.6
      - 6.0
      - 97.6 to 116.4
-     - ``r03_tile_signoff``
+     - ``r11_release_1_0``
 
-Register skew is 22.1 ps at SS, the worst clock slew 31.2 ps at TT, and the
-tile's static drop 0.10% with the supply ideal on its M6 pins
-(``r03_tile_signoff``). The top is timed on these views, and flat timing
-across both levels with each tile's routed netlist and parasitics confirms
-them.
+Register skew is 22.1 ps at SS, and the tile's static drop is 0.10% with the
+supply ideal on its M6 pins. The worst clock slew is 31.2 ps at a register
+clock pin at TT, and 50.7 ps over every pin of the tree at SS (at
+``clkbuf_0_clk/A``), against the 60 ps limit (``r11_release_1_0``).
+
+The top is timed on these views, and flat timing across both levels with
+each tile's routed netlist and parasitics confirms them. Both columns below
+use the layout flow's extraction. Sign-off, on the tile's views with its own
+extraction, reads setup +31.8 ps at SS and hold +8.4 ps at FF in ``func``
+(``r11_release_1_0``).
 
 .. list-table::
    :header-rows: 1
@@ -535,17 +606,17 @@ them.
      - on the tile's views
      - run
    * - setup WNS, ``func``, SS
-     - 13.7
-     - 13.2
-     - ``r07_top_resignoff``
+     - 21.9
+     - 31.9
+     - ``r11_release_1_0``
    * - hold WNS, ``func``, FF
-     - 8.7
-     - 15.7
-     - ``r07_top_resignoff``
+     - 6.8
+     - 10.4
+     - ``r11_release_1_0``
    * - hold into the tiles, ``func``, FF
-     - 56.8
-     - 37.6
-     - ``r07_top_resignoff``
+     - 57.6
+     - 26.0
+     - ``r11_release_1_0``
 
 What was not checked
 --------------------
@@ -554,9 +625,9 @@ The SRAMs have only a typical timing view. They are timed with a 10% derate,
 and every path, power and drop figure that involves them is an estimate.
 
 DRC runs on windows of 10 um that sign-off draws, not on the whole die.
-Sign-off draws 36 of the tile's 64 windows (``r03_tile_signoff``) and 168 of
-the top's 840 (``r07_top_resignoff``). Further draws are being run, and the
-row below is filled in from them.
+Sign-off draws 36 of the tile's 64 windows and 168 of the top's 840
+(``r11_release_1_0``). With six further seeds the draws covered every window
+of the tile, with no violation (``r10_drc_windows``).
 
 .. list-table::
    :header-rows: 1
@@ -565,17 +636,14 @@ row below is filled in from them.
      - windows
      - drawn by sign-off
      - drawn in all
-     - run
    * - ``mlse_tile``
      - 64
      - 36
-     - **[to be filled]**
-     - ``r03_tile_signoff``, **[run to be filled]**
+     - 64
    * - ``mlse_top``
      - 840
      - 168
-     - **[to be filled]**
-     - ``r07_top_resignoff``, **[run to be filled]**
+     - [top DRC windows: to be filled]
 
 The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells'
 pins and extracted no device, took the SRAMs as their LEF pins, and at the top
@@ -583,12 +651,10 @@ traced the tiles to their pins without checking inside them.
 
 The top's own timing rests on the tile's Liberty views. Flat timing covers the
 boundary, but with the layout flow's parasitics, not sign-off's extraction.
-Skew over all registers was reported at SS only, and at TT and FF only for the
-port registers.
+The top's clock slew was read at its registers' clock pins only. The buffers
+of its trees are held to the general slew limit of 320 ps, not to the 60 ps
+of the clock pins.
 
 Scan was checked by shifting alone. No test patterns were generated, no
 capture cycle was simulated, and ``scan_en`` is not timed at the functional
 period.
-
-The figures come from the working build. A clean rebuild of the present top
-by ``make signoff`` has not been run as one command (``r07_top_resignoff``).

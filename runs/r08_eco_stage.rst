@@ -77,17 +77,18 @@ Results on the working build
      - 18.3, 18.3
      - 18.3, 18.3
    * - ``mlse_top``
-     - 24 buffers added, 10 cells resized, 68 nets rerouted, 0 router
+     - 114 buffers added, 10 cells resized, 225 nets rerouted, 0 router
        violations
      - 31.9, 31.9
-     - -2.3, 9.1
-     - -2.3, 9.1
+     - -2.3, 10.4
+     - -2.3, 10.4
 
-Of the top's 24 buffers, 23 sit on the sample input's paths into
-``u_writer.beat_data``. The stage took 7 s on the tile and about 30 s on the
-top, final report and GDS included. The figures are the flow's own
-extraction. Sign-off's figures of the same layouts are in
-``r09_top_buffers``.
+Of the top's 114 buffers, 24 come from hold repair at the 9 ps margin and
+90 pad the paths from the input ports by the further 10 ps that
+``r09_top_buffers`` explains, 87 of them on the sample input. The stage took
+7 s on the tile and 26 s on the top, final report and GDS not included. The
+figures are the flow's own extraction. Sign-off's figures of the same
+layouts are in ``r09_top_buffers``.
 
 Not exercised: the fallback for a pin without access point in the detailed
 router (DRT-1231, which has not occurred), and density fill, which neither

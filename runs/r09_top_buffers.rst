@@ -164,8 +164,8 @@ run counted in.
    * - buffers
      - 24,467
      - 11,043
-   * - placed cells of the top
-     - 49,999
+   * - placed instances of the top, the 14 macros included
+     - 50,013
      - 36,581
    * - cell area (um2)
      - 7,371.6
