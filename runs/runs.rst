@@ -150,3 +150,23 @@ confirms them.
      - 
      - 
      - r10_drc_windows
+   * - mlse_tile
+     - clean rebuild to GDS, release sign-off (PASS)
+     - 28.6
+     - 0
+     - 18.4
+     - 0
+     - 0
+     - 3,370 cells, die 6,107
+     - 20,299 placed
+     - r11_release_1_0
+   * - mlse_top
+     - clean rebuild to GDS, release sign-off (PASS), hand-off
+     - 31.8
+     - 0
+     - 8.4
+     - 0
+     - 0
+     - 6,431 cells, die 82,490
+     - 36,567 placed
+     - r11_release_1_0

@@ -9,26 +9,37 @@ import sys
 
 import klayout.db as db
 
-# Metal and via layers of the kit's layer map. Supply straps and rails run
-# whole through a window in their own direction, so the window is where the
-# layers' extents overlap.
+# Metal and via layers of the kit's layer map. A window keeps whole cells
+# and straps that cross it, so its place is taken as the median of the
+# layers' centres, each axis counting only layers that do not run across
+# the die on it.
 CLIPPED = [(layer, 0) for layer in (19, 20, 21, 25, 30, 35, 40, 45, 50, 55, 60, 65, 70, 75, 80, 85, 90)]
 
 
-def window_box(path):
+def median(values):
+    values = sorted(values)
+    middle = len(values) // 2
+    return values[middle] if len(values) % 2 else (values[middle - 1] + values[middle]) / 2
+
+
+def window_centre(path):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    box = None
+    die = top.dbbox()
+    xs, ys = [], []
     for layer, datatype in CLIPPED:
         index = layout.find_layer(layer, datatype)
         if index is None or top.dbbox_per_layer(index).empty():
             continue
         extent = top.dbbox_per_layer(index)
-        box = extent if box is None else box & extent
-    if box is None or box.empty():
+        if extent.width() < die.width() / 2:
+            xs.append(extent.center().x)
+        if extent.height() < die.height() / 2:
+            ys.append(extent.center().y)
+    if not xs or not ys:
         sys.exit(f"drc windows: no clipped metal in {path}")
-    return top.dbbox(), box
+    return die, median(xs), median(ys)
 
 
 def main():
@@ -45,9 +56,9 @@ def main():
             sys.exit(f"drc windows: no window GDS in {run}/drc")
         cells = set()
         for path in paths:
-            die, box = window_box(path)
-            column = int(box.center().x / (die.width() / math.ceil(die.width() / args.size)))
-            row = int(box.center().y / (die.height() / math.ceil(die.height() / args.size)))
+            die, x, y = window_centre(path)
+            column = int(x / (die.width() / math.ceil(die.width() / args.size)))
+            row = int(y / (die.height() / math.ceil(die.height() / args.size)))
             drawn.setdefault((column, row), []).append(os.path.basename(run.rstrip("/")))
             cells.add((column, row))
         if len(cells) != len(paths):
