@@ -77,12 +77,12 @@ Top
 ---
 
 The top's windows were drawn by the release run's sign-off
-(``r11_release_1_0``, the default draw) and by two further seeds on the same
+(``r11_release_1_0``, the default draw) and by three further seeds on the same
 layout in the working build, whose DEF (sha256 ``5ab9197c...``) the clean
-rebuild reproduced byte for byte. Every draw passed with no violation. Three
-draws of 168 windows covered 280 of the 840, not the 410 that independent
+rebuild reproduced byte for byte. Every draw passed with no violation. Four
+draws of 168 windows covered 313 of the 840, not the 496 that independent
 draws would be expected to reach, because the draws fall more often on the
-spine than on the tiles. A draw took 38 to 42 minutes on three threads.
+spine than on the tiles. A draw took 38 to 45 minutes on three threads.
 
 .. list-table::
    :header-rows: 1
@@ -107,6 +107,11 @@ spine than on the tiles. A draw took 38 to 42 minutes on three threads.
      - 0
      - 171,961
      - 2,546
+   * - seed 3
+     - 168
+     - 0
+     - 165,887
+     - 2,700
 
 The stock rules at the top are those of the tile and V7.M8.AUX.2,
 V6.M7.AUX.2 and GATE.S.1. The map puts the window with column 0 at the west
@@ -114,43 +119,44 @@ edge and row 0 at the south edge; ``#`` marks a window drawn at least
 once::
 
   windows: die 239.436 x 344.520 um, 24 x 35 = 840 windows
+  windows: die 239.436 x 344.520 um, 24 x 35 = 840 windows
   windows: row  34 ........#....##.........
-  windows: row  33 .#..#..#......#...#.....
-  windows: row  32 ....#..........#......#.
-  windows: row  31 #.......#####.#......#..
-  windows: row  30 .........#######........
-  windows: row  29 .#......######.#........
-  windows: row  28 .#.##...#.####.#.....#..
+  windows: row  33 .#..#..#......#..##.....
+  windows: row  32 ....#......#...#......#.
+  windows: row  31 #.......#######......#..
+  windows: row  30 ........########........
+  windows: row  29 .##.....########........
+  windows: row  28 .#.##.#.#.####.#.....#..
   windows: row  27 ........########..#.....
-  windows: row  26 .......#########........
+  windows: row  26 .......#########.#.#....
   windows: row  25 ....###.#.######..##....
   windows: row  24 ....#.....####.#..#.....
-  windows: row  23 ....#.#.#.####.#...##...
+  windows: row  23 ..#.#.#.######.#...##...
   windows: row  22 ...###..#.####.##.......
   windows: row  21 ........#.####.#........
   windows: row  20 ..#.....######.#......##
-  windows: row  19 #.....#.########..#.....
-  windows: row  18 ..#.#...########.#..##..
-  windows: row  17 ....###.##########....#.
+  windows: row  19 #.....#.########.##.....
+  windows: row  18 ..#.#.#.########.#..##.#
+  windows: row  17 #..####.##########....#.
   windows: row  16 ........#.####.#....#...
-  windows: row  15 ........#.####.#........
-  windows: row  14 .......#..####.#.##.....
-  windows: row  13 ...#......####..#.......
+  windows: row  15 ....##..######.#........
+  windows: row  14 .......##.####.#.##.....
+  windows: row  13 ...#......####..#....#..
   windows: row  12 ........######.#........
-  windows: row  11 ..#.......####.#.....##.
+  windows: row  11 ..#.......######.....##.
   windows: row  10 .........#####..#...#...
-  windows: row   9 ........#.####.#.#.....#
+  windows: row   9 ....#...#.####.#.#.....#
   windows: row   8 #...##..########........
-  windows: row   7 .#......###.####....#..#
-  windows: row   6 ..#..#..###.####....#.#.
+  windows: row   7 .#......########....##.#
+  windows: row   6 ..#..#..########....#.#.
   windows: row   5 .##.#.##########........
-  windows: row   4 ..#.....###...###.......
-  windows: row   3 ..#.....#....#.#..#.#...
-  windows: row   2 ..............#...#.....
+  windows: row   4 ..#.....###..####.......
+  windows: row   3 ..#.....#....#.##.#.#...
+  windows: row   2 ..............##..#.....
   windows: row   1 ........#...##.#..#.....
-  windows: 280 of 840 drawn at least once
+  windows: 313 of 840 drawn at least once
 
-The other 560 windows of the top were not checked. They lie mostly over the
+The other 527 windows of the top were not checked. They lie mostly over the
 tiles, whose own layout passed DRC on all of its windows, and over the
 channels and the top's straps above them, where the top's own metal was
 checked only in the windows drawn.

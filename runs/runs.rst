@@ -170,3 +170,13 @@ confirms them.
      - 6,431 cells, die 82,490
      - 36,567 placed
      - r11_release_1_0
+   * - mlse_top
+     - DRC on three further draws, 313 of 840 windows
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - r10_drc_windows
