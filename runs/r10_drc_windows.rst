@@ -119,7 +119,6 @@ edge and row 0 at the south edge; ``#`` marks a window drawn at least
 once::
 
   windows: die 239.436 x 344.520 um, 24 x 35 = 840 windows
-  windows: die 239.436 x 344.520 um, 24 x 35 = 840 windows
   windows: row  34 ........#....##.........
   windows: row  33 .#..#..#......#..##.....
   windows: row  32 ....#......#...#......#.
