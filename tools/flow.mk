@@ -271,6 +271,8 @@ views: $(REAL)/final.def
 	done
 	@cp $(REAL)/final.gds $(VIEWS_DIR)/$(DESIGN_NAME).gds
 	@echo "views: wrote $(VIEWS_DIR)/$(DESIGN_NAME).gds"
+	@python3 scripts/check_views.py $(foreach corner,slow typical fast,--$(corner) $(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib) \
+	  | tee $(RECORDS)/views.txt; exit $${PIPESTATUS[0]}
 
 # Full sign-off of the routed level, then the level's own checks. Both run
 # whatever the other gives, and either failing fails the target.

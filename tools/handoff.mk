@@ -163,6 +163,8 @@ endif
 # Read each view back beside the netlist, and hold the fast corner's
 # clock-to-output under the slow one's
 handoff_check:
+	@python3 scripts/check_views.py $(foreach corner,$(HANDOFF_CORNERS),--$(corner) $(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib) \
+	  | sed 's/^/[handoff] /'; exit $${PIPESTATUS[0]}
 	@for corner in $(HANDOFF_CORNERS); do \
 	  $(corner_libs); \
 	  DESIGN_NAME=$(DESIGN_NAME) CHECK_CORNER=$$corner CHECK_OUTPUT=$(HANDOFF_OUTPUT_$(LEVEL)) \
