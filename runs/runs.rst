@@ -180,3 +180,23 @@ confirms them.
      - 
      - 
      - r10_drc_windows
+   * - mlse_tile
+     - clean rebuild of the views check's commit, release sign-off (PASS)
+     - 28.6
+     - 0
+     - 18.4
+     - 0
+     - 0
+     - 3,370 cells, die 6,107
+     - 20,299 placed
+     - r12_head_rebuild
+   * - mlse_top
+     - clean rebuild of the views check's commit, release sign-off (PASS), hand-off
+     - 31.8
+     - 0
+     - 8.4
+     - 0
+     - 0
+     - 6,431 cells, die 82,490
+     - 36,567 placed
+     - r12_head_rebuild
