@@ -171,7 +171,7 @@ confirms them.
      - 36,567 placed
      - r11_release_1_0
    * - mlse_top
-     - DRC on three further draws, 313 of 840 windows
+     - DRC on seeds 1 to 17, 593 of 840 windows
      - 
      - 
      - 
