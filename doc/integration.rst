@@ -643,7 +643,7 @@ of the tile, with no violation (``r10_drc_windows``).
    * - ``mlse_top``
      - 840
      - 168
-     - 593 (18 draws, ``r10_drc_windows``)
+     - 645 (22 draws, ``r10_drc_windows``)
 
 The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells'
 pins and extracted no device, took the SRAMs as their LEF pins, and at the top

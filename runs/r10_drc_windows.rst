@@ -77,12 +77,12 @@ Top
 ---
 
 The top's windows were drawn by the release run's sign-off
-(``r11_release_1_0``, the default draw) and by seeds 1 to 17 on the same
+(``r11_release_1_0``, the default draw) and by seeds 1 to 21 on the same
 layout in the working build, whose DEF (sha256 ``5ab9197c...``) the clean
 rebuilds of ``r11_release_1_0`` and ``r12_head_rebuild`` reproduced byte for
 byte. Seeds 1 to 3 ran one at a time beside other work, and seeds 4 and up
 two to four at a time on three threads each. Every draw passed with no
-violation. 18 draws of 168 windows covered 593 of the 840, fewer than
+violation. 22 draws of 168 windows covered 645 of the 840, fewer than
 independent draws would reach, because the draws fall more often on the
 middle of the die than on the tiles. A draw took 38 to 55 minutes.
 
@@ -184,6 +184,26 @@ middle of the die than on the tiles. A draw took 38 to 55 minutes.
      - 0
      - 173,730
      - 2,722
+   * - seed 18
+     - 168
+     - 0
+     - 177,177
+     - 2,698
+   * - seed 19
+     - 168
+     - 0
+     - 162,536
+     - 2,580
+   * - seed 20
+     - 168
+     - 0
+     - 175,248
+     - 2,650
+   * - seed 21
+     - 168
+     - 0
+     - 168,384
+     - 2,684
 
 The stock rules at the top are those of the tile and V7.M8.AUX.2,
 V6.M7.AUX.2 and GATE.S.1. The map puts the window with column 0 at the west
@@ -191,45 +211,45 @@ edge and row 0 at the south edge; ``#`` marks a window drawn at least
 once::
 
   windows: die 239.436 x 344.520 um, 24 x 35 = 840 windows
-  windows: row  34 .....##.##.#.#####.##.##
-  windows: row  33 .#..#.##..#...#######.#.
-  windows: row  32 #...#...##.##.#######.##
-  windows: row  31 ###.#.##########...#.##.
-  windows: row  30 #...##..##########....##
-  windows: row  29 .##..#..#########.#....#
-  windows: row  28 .#.##############.##.#..
-  windows: row  27 ..###.#.########..###..#
-  windows: row  26 ###...############.###.#
-  windows: row  25 .##.##################.#
-  windows: row  24 #####...#.####.#..##.#..
-  windows: row  23 #.#####.######.#..####..
-  windows: row  22 ######.#######.#####.##.
-  windows: row  21 ...##...########.#.#.#..
-  windows: row  20 #####...########......##
-  windows: row  19 ##.#.##################.
-  windows: row  18 ..#.##################.#
+  windows: row  34 .....##.##.#.########.##
+  windows: row  33 .#..#####.##..#######.#.
+  windows: row  32 #...#..###.##.##########
+  windows: row  31 #####.##########...#.##.
+  windows: row  30 #...###.##########.#.###
+  windows: row  29 .#####..#########.#....#
+  windows: row  28 .################.####.#
+  windows: row  27 ..#####.########..###..#
+  windows: row  26 ###...################.#
+  windows: row  25 .#####################.#
+  windows: row  24 #########.######..##.##.
+  windows: row  23 #.#####.######.##.####..
+  windows: row  22 ######.#######.#####.###
+  windows: row  21 .#.##...############.#.#
+  windows: row  20 #####...########..#...##
+  windows: row  19 ##.####################.
+  windows: row  18 .##.##################.#
   windows: row  17 ###################.####
-  windows: row  16 ..####.##.####.#.#####.#
-  windows: row  15 ....##.#######.##.###.##
+  windows: row  16 ..####.##.####.#.#######
+  windows: row  15 ##.###.#######.##.######
   windows: row  14 #..###.#######.######..#
   windows: row  13 .#.###.##########....#..
-  windows: row  12 #####...######.#.#.##.#.
-  windows: row  11 #.#.##..##########.#.###
-  windows: row  10 .######.######.###..#..#
-  windows: row   9 #.#.##.##.####.####.#.##
-  windows: row   8 #..#############.###..##
+  windows: row  12 #####...######.#.#.####.
+  windows: row  11 ###.##.###########.#.###
+  windows: row  10 .######.######.###..#.##
+  windows: row   9 #.#.##.#######.####.#.##
+  windows: row   8 #..#############.###.###
   windows: row   7 .###..#.##########..##.#
-  windows: row   6 ..#..##.#########..#####
-  windows: row   5 #####.##########.#.#...#
-  windows: row   4 .######.###########.###.
-  windows: row   3 .##.##.###.######.####.#
+  windows: row   6 #.#..############..#####
+  windows: row   5 #####.##########.#.#..##
+  windows: row   4 .##################.###.
+  windows: row   3 .##.##.###.######.######
   windows: row   2 ..#..#..####..#####...#.
-  windows: row   1 .#.#.######.####.##.....
-  windows: row   0 #####.####.##.####.##.##
-  windows: 593 of 840 drawn at least once
+  windows: row   1 ##.#.######.####.##.##..
+  windows: row   0 #####.####.#######.##.##
+  windows: 645 of 840 drawn at least once
 
-The other 247 windows of the top were not checked: 220 of them lie in
+The other 195 windows of the top were not checked: 173 of them lie in
 the columns over the tiles (x below 80 um or above 160 um), whose own layout
-passed DRC on all of its windows, and 27 in the middle columns over the
+passed DRC on all of its windows, and 22 in the middle columns over the
 SRAMs and the top's logic. In both, the top's own metal there (the channels'
 wiring and the straps above the tiles) was checked only in the windows drawn.

@@ -171,7 +171,7 @@ confirms them.
      - 36,567 placed
      - r11_release_1_0
    * - mlse_top
-     - DRC on seeds 1 to 17, 593 of 840 windows
+     - DRC on seeds 1 to 21, 645 of 840 windows
      - 
      - 
      - 
