@@ -3,6 +3,12 @@
 .DEFAULT_GOAL := help
 SHELL := /bin/bash
 
+# Speed grade: GRADE=1125 (the 1.125 GHz product, default) or GRADE=1250
+# (the 1.25 GHz grade); every target below builds and signs off that grade
+include flow/grade.mk
+TOP_BUILD = $(GRADE_BUILD)/mlse_top
+TILE_BUILD = $(GRADE_BUILD)/mlse_tile
+
 # Tile and top targets run the level's flow in a make of its own
 tile_%:
 	@$(MAKE) --no-print-directory -f tools/flow.mk LEVEL=mlse_tile $*
@@ -14,18 +20,18 @@ top_%:
 # full sign-off run followed by both. Every check of top_checks runs, and
 # any failure fails the target.
 .PHONY: top_checks flat_timing top_signoff
-TOP_RECORDS = build/mlse_top/records
+TOP_RECORDS = $(TOP_BUILD)/records
 top_checks: top_final
 	@mkdir -p $(TOP_RECORDS)
 	@failed=""; \
 	echo "[top checks] channels, pins, macro orientation, taps and layers"; \
-	python3 scripts/top_checks.py --def build/mlse_top/final.def --tile-lef build/mlse_tile/views/mlse_tile.lef \
+	python3 scripts/top_checks.py --def $(TOP_BUILD)/final.def --tile-lef $(TILE_BUILD)/views/mlse_tile.lef \
 	  --config flow/mlse_top/config.mk | tee $(TOP_RECORDS)/top_checks.txt; [ $${PIPESTATUS[0]} = 0 ] || failed="$$failed layout"; \
 	echo "[top checks] SLVT share"; \
-	python3 scripts/slvt_share.py build/mlse_top/final.def | tee $(TOP_RECORDS)/slvt_share.txt; \
+	python3 scripts/slvt_share.py $(TOP_BUILD)/final.def | tee $(TOP_RECORDS)/slvt_share.txt; \
 	  [ $${PIPESTATUS[0]} = 0 ] || failed="$$failed slvt"; \
 	echo "[top checks] clock skew and insertion delay"; \
-	python3 scripts/clock_record.py build/mlse_top/reports/final_func_skew.txt build/mlse_top/reports/final_shift_skew.txt \
+	python3 scripts/clock_record.py $(TOP_BUILD)/reports/final_func_skew.txt $(TOP_BUILD)/reports/final_shift_skew.txt \
 	  | tee $(TOP_RECORDS)/clock.txt; [ $${PIPESTATUS[0]} = 0 ] || failed="$$failed clock"; \
 	echo "[top checks] scan shift and outputs after reset"; \
 	$(MAKE) --no-print-directory -f tools/flow.mk LEVEL=mlse_top sims | tee $(TOP_RECORDS)/sims.txt; \
@@ -39,7 +45,7 @@ flat_timing:
 TOP_SIGNOFF_ARGS ?= -j 6
 top_signoff: top_final
 	@status=0; \
-	signoff run signoff/mlse_top.toml $(TOP_SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/mlse_top$(GRADE_SUFFIX).toml $(TOP_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory top_checks || status=1; \
 	$(MAKE) --no-print-directory flat_timing || status=1; \
 	exit $$status
@@ -60,6 +66,8 @@ ci:
 ci_model:
 	python3 -m unittest discover -s tests -v
 	python3 model/gen_cases.py --check
+	python3 scripts/grade_designs.py --check
+	for config in signoff/*.toml; do signoff validate $$config || exit 1; done
 
 ci_function:
 	signoff run signoff/mlse_top.toml --only lock,design,bench,mutants,coverage -j 8 --out build/ci/mlse_top
@@ -89,10 +97,10 @@ handoff:
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 .PHONY: pictures
 pictures:
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="" PICTURE_DEF=build/mlse_tile/final.def \
-	  PICTURE_WIDTH=500 PICTURE_PNG=doc/images/mlse_tile.png openroad -no_init -exit scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram7_128x64.lef build/mlse_tile/views/mlse_tile.lef" \
-	  PICTURE_DEF=build/mlse_top/final.def PICTURE_WIDTH=500 PICTURE_PNG=doc/images/mlse_top.png openroad -no_init -exit scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="" PICTURE_DEF=$(TILE_BUILD)/final.def \
+	  PICTURE_WIDTH=500 PICTURE_PNG=doc/images/mlse_tile$(GRADE_SUFFIX).png openroad -no_init -exit scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram7_128x64.lef $(TILE_BUILD)/views/mlse_tile.lef" \
+	  PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_WIDTH=500 PICTURE_PNG=doc/images/mlse_top$(GRADE_SUFFIX).png openroad -no_init -exit scripts/layout_picture.tcl
 
 .PHONY: help
 help:
@@ -102,3 +110,4 @@ help:
 	@echo "make top_cts | top_grt | top_route | top_final | top_bumps | top_checks | flat_timing | top_signoff"
 	@echo "make signoff [RELEASE=1] | ci | pictures"
 	@echo "make handoff [HANDOFF_ALLOW_UNSIGNED=1]"
+	@echo "GRADE=1125 (1.125 GHz product, default) or GRADE=1250 (1.25 GHz grade) on any target"

@@ -2,10 +2,11 @@
 
 source /opt/signoff/sdc.tcl
 source flow/mlse_tile/port_budgets.tcl
+source constraints/core_period.tcl
 set_units -time ps -capacitance fF
 
 # Core clock
-create_clock -name clk -period 889 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 set_timing_derate -early 0.95 -cell_delay -net_delay

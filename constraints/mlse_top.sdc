@@ -1,7 +1,9 @@
 # MLSE top, functional mode
 
+source constraints/core_period.tcl
+
 # Clocks
-create_clock -name clk -period 889 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name reg_clk -period 4000 [get_ports reg_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -47,9 +49,9 @@ set_output_delay {*}$register -min 0 $register_outputs
 # run the die's height to the south edge get buffered.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
-  set_max_delay 889 -ignore_clock_latency -from [get_ports scan_in*]
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in*]
   set_false_path -hold -from [get_ports scan_in*]
-  set_max_delay 889 -ignore_clock_latency -to [get_ports scan_out*]
+  set_max_delay $core_period -ignore_clock_latency -to [get_ports scan_out*]
   set_false_path -hold -to [get_ports scan_out*]
 } else {
   # The tiles' scan_en pins lie up to 340 um from the port and need about
@@ -80,14 +82,14 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # the arrival.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$register 0 [get_ports reg_rst_n]
-set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # The register bridge crosses between the two clocks through two-flop
 # synchronizers, with address and data held while the request is up. Bound
 # every crossing by one core period, so the held bits settle before the
 # synchronized request is seen, and leave hold out between unrelated clocks.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -1,5 +1,7 @@
 # MLSE top, scan shift mode
 
+source constraints/core_period.tcl
+
 # Clocks from the tester, both at 200 MHz
 create_clock -name clk -period 5000 [get_ports clk]
 create_clock -name reg_clk -period 5000 [get_ports reg_clk]
@@ -52,12 +54,12 @@ set_output_delay {*}$register -min 0 $register_outputs
 # the arrival.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$register 0 [get_ports reg_rst_n]
-set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # Chains never mix the two clocks, which stay unrelated in shift. Bound the
 # bridge's crossings as in the functional mode and leave hold out.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

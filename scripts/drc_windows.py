@@ -1,5 +1,12 @@
 #!/usr/bin/env python3
-"""DRC windows drawn by sign-off runs"""
+"""DRC windows drawn by sign-off runs
+
+Maps the windows that sign-off's DRC drew in each run folder, and with
+--def and --lef says for each window never drawn whether it lies wholly
+inside a hardened block (whose own sign-off draws its windows) or touches
+the area outside the blocks: an SRAM of the spine, or the channels, the
+logic column and the die's margins.
+"""
 
 import argparse
 import glob
@@ -42,9 +49,62 @@ def window_centre(path):
     return die, median(xs), median(ys)
 
 
+def macro_sizes(lefs):
+    sizes = {}
+    for path in lefs:
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                elif name and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                    sizes[name] = (float(words[1]), float(words[3].rstrip(";")))
+    if not sizes:
+        sys.exit("drc windows: no MACRO with a SIZE in " + " ".join(lefs))
+    return sizes
+
+
+def placed_macros(path, sizes):
+    """Boxes in um of the placed instances of the LEFs' macros in a DEF"""
+    units, boxes = None, []
+    with open(path) as def_file:
+        for line in def_file:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(words[3])
+            elif len(words) >= 9 and words[0] == "-" and words[2] in sizes and words[4] in ("FIXED", "PLACED"):
+                if units is None:
+                    sys.exit(f"drc windows: no UNITS before the components of {path}")
+                width, height = sizes[words[2]]
+                if words[9 if words[8] == ")" else 8] in ("E", "W", "FE", "FW"):
+                    width, height = height, width
+                x, y = float(words[6]) / units, float(words[7]) / units
+                boxes.append((words[1], words[2], x, y, x + width, y + height))
+    if not boxes:
+        sys.exit(f"drc windows: no placed instance of {', '.join(sorted(sizes))} in {path}")
+    return boxes
+
+
+def classify(window, boxes, block):
+    """'block NAME' if the window lies wholly inside one instance of block,
+    else 'spine NAME' if it overlaps another macro, else 'outside'"""
+    x0, y0, x1, y1 = window
+    for name, macro, bx0, by0, bx1, by1 in boxes:
+        if macro == block and bx0 <= x0 and by0 <= y0 and x1 <= bx1 and y1 <= by1:
+            return "block " + name
+    for name, macro, bx0, by0, bx1, by1 in boxes:
+        if macro != block and x0 < bx1 and bx0 < x1 and y0 < by1 and by0 < y1:
+            return "spine " + name
+    return "outside"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--size", type=float, default=10.0, help="window edge in um")
+    parser.add_argument("--def", dest="def_file", help="the layout's DEF, to place the windows not drawn")
+    parser.add_argument("--lef", action="append", default=[], help="LEF of macros placed in --def (repeat)")
+    parser.add_argument("--block", default="mlse_tile", help="the hardened block among the macros")
     parser.add_argument("runs", nargs="+", help="sign-off output folders with drc/window*.gds")
     args = parser.parse_args()
 
@@ -76,6 +136,19 @@ def main():
     print(f"windows: {total - len(missing)} of {total} drawn at least once")
     if missing:
         print("windows: not drawn: " + " ".join(f"({column},{row})" for column, row in missing))
+        if args.def_file:
+            boxes = placed_macros(args.def_file, macro_sizes(args.lef))
+            width, height = die.width() / columns, die.height() / rows
+            kinds = {}
+            for column, row in missing:
+                box = (column * width, row * height, (column + 1) * width, (row + 1) * height)
+                kind = classify(box, boxes, args.block)
+                kinds.setdefault(kind.split()[0], []).append((column, row))
+                print(f"windows: not drawn ({column},{row}) x {box[0]:.1f} to {box[2]:.1f}, "
+                      f"y {box[1]:.1f} to {box[3]:.1f} um: {kind}")
+            print(f"windows: not drawn, wholly inside a {args.block}: {len(kinds.get('block', []))}; "
+                  f"over an SRAM of the spine: {len(kinds.get('spine', []))}; "
+                  f"in the channels, the logic column or the margins: {len(kinds.get('outside', []))}")
         sys.exit(1)
 
 

@@ -8,6 +8,9 @@ TILE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT  := $(abspath $(TILE_DIR)/../..)
 export FLOW_COMMON = $(PROJECT)/flow/common
 
+# Speed grade
+include $(PROJECT)/flow/grade.mk
+
 # Sources and constraints
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT)/rtl/common/*.sv)) \
                        $(sort $(wildcard $(PROJECT)/rtl/tile/*.sv))
@@ -79,6 +82,14 @@ export CLOCK_WIRE_LAYER = M5
 export CTS_ARGS         = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
                           -max_slew 45 -max_skew 35 -sink_clustering_size 24 \
                           -sink_clustering_max_diameter 40
+
+# The 1.25 GHz grade's tile synthesizes to a die 0.6 um wider, and its tree
+# came out with five first-level buffers on the root's BUFx12, whose inputs
+# saw 62 to 63 ps of slew at SS against the constraints' 60 ps. The grade's
+# tree starts at a BUFx16f.
+ifeq ($(GRADE),1250)
+  CTS_ARGS += -root_buf BUFx16f_ASAP7_75t_L
+endif
 
 # Repair after the clock tree
 # The stock repair of the CTS step is skipped, because port delays must be

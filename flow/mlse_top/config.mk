@@ -8,11 +8,14 @@ TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
 export FLOW_COMMON = $(PROJECT_ROOT)/flow/common
 
+# Speed grade
+include $(PROJECT_ROOT)/flow/grade.mk
+
 # Machine share
 export NUM_CORES = 6
 
-# Tile abstract, from the tile's build
-export TILE_VIEWS ?= $(PROJECT_ROOT)/build/mlse_tile/views
+# Tile abstract, from the tile's build of the same grade
+export TILE_VIEWS ?= $(PROJECT_ROOT)/$(GRADE_BUILD)/mlse_tile/views
 export TILE_LEF ?= $(TILE_VIEWS)/mlse_tile.lef
 export TILE_LIB_SLOW ?= $(TILE_VIEWS)/mlse_tile_slow.lib
 export TILE_LIB_FAST ?= $(TILE_VIEWS)/mlse_tile_fast.lib
@@ -152,7 +155,7 @@ BUMPS_SCRIPT = $(TOP_FLOW_DIR)/bumps.tcl
 BUMPS_FILE = $(TOP_FLOW_DIR)/bumps.toml
 
 # Flat timing with the tiles' routed build, four sessions at a time
-FLAT_TILE = $(PROJECT_ROOT)/build/mlse_tile
+FLAT_TILE = $(PROJECT_ROOT)/$(GRADE_BUILD)/mlse_tile
 FLAT_JOBS = 4
 
 # ECO
