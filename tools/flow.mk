@@ -9,7 +9,7 @@ export FLOW_COMMON ?= $(abspath flow/common)
 
 export PROJECT_ROOT := $(abspath .)
 
-BUILD   ?= build/$(LEVEL)
+BUILD   ?= $(GRADE_BUILD)/$(LEVEL)
 REAL    := $(abspath $(shell mkdir -p $(BUILD) && realpath $(BUILD)))
 ORFS_WORK := $(REAL)/orfs
 RESULTS := $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
@@ -276,9 +276,10 @@ views: $(REAL)/final.def
 
 # Full sign-off of the routed level, then the level's own checks. Both run
 # whatever the other gives, and either failing fails the target.
-SIGNOFF_OUT ?= build/signoff/$(LEVEL)
+SIGNOFF_NAME := $(LEVEL)$(GRADE_SUFFIX)
+SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_NAME)
 signoff: $(REAL)/final.def
-	@status=0; signoff run signoff/$(LEVEL).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	@status=0; signoff run signoff/$(SIGNOFF_NAME).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -f tools/flow.mk LEVEL=$(LEVEL) checks || status=1; \
 	exit $$status
 
@@ -369,10 +370,10 @@ space := $(subst ,, )
 
 # Constraint and tap check before routing, on the placed design or on the netlist
 early: $(REAL)/placed.def
-	signoff run signoff/$(LEVEL).toml --early $(BUILD)/placed.def
+	signoff run signoff/$(SIGNOFF_NAME).toml --early $(BUILD)/placed.def
 
 early_synth: $(SYNTH_DIR)/synth.v
-	signoff run signoff/$(LEVEL).toml --early $(BUILD)/synth.v
+	signoff run signoff/$(SIGNOFF_NAME).toml --early $(BUILD)/synth.v
 
 # Floorplan and scan targets
 $(REAL)/floorplan.def: $(RESULTS)/2_4_floorplan_pdn.odb
@@ -411,7 +412,7 @@ flat_timing: $(REAL)/final.def
 # the platform's cell models and the SRAM models. The chains run through the
 # tiles, so their lengths and polarities come from both netlists.
 .PHONY: sims
-SIMS_DIR ?= $(abspath $(shell mkdir -p build/top_sims && realpath build/top_sims))
+SIMS_DIR ?= $(abspath $(shell mkdir -p $(GRADE_BUILD)/top_sims && realpath $(GRADE_BUILD)/top_sims))
 SIMS_THREADS ?= 3
 SIMS_CHAINS = $(shell echo $$(( $(lastword $(SCAN_CHAIN_INDICES)) + 1 )))
 SIMS_FILES = $(SIMS_DIR)/cells_*.v $(FLAT_TILE)/final.v $(REAL)/final.v $(abspath $(wildcard models/*.sv))

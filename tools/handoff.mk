@@ -3,8 +3,10 @@
 include tools/flow.mk
 .DEFAULT_GOAL := handoff
 
-HANDOFF_DIR := $(abspath build/handoff/$(LEVEL))
-HANDOFF_WORK := $(abspath build/handoff/work/$(LEVEL))
+# Each grade hands off into its build: build/handoff for the 1.125 GHz
+# product, build/g1250/handoff for the 1.25 GHz grade
+HANDOFF_DIR := $(abspath $(GRADE_BUILD)/handoff/$(LEVEL))
+HANDOFF_WORK := $(abspath $(GRADE_BUILD)/handoff/work/$(LEVEL))
 HANDOFF_MADE := $(HANDOFF_WORK)/made.tsv
 HANDOFF_RUN := $(HANDOFF_WORK)/run.txt
 HANDOFF_DB := $(HANDOFF_DIR)/$(DESIGN_NAME).odb
@@ -30,9 +32,9 @@ corner_libs = case $$corner in slow) libs="$(HANDOFF_LIBS_slow)";; \
 
 # Inputs of the sign-off report that the hand-off is made from. They must be
 # the ones signed off, or the level is handed off as not signed off.
-HANDOFF_SIGNED_mlse_top = $(foreach corner,$(HANDOFF_CORNERS),build/mlse_tile/views/mlse_tile_$(corner).lib)
-HANDOFF_SIGNED = build/$(LEVEL)/final.def=$(HANDOFF_DIR)/$(DESIGN_NAME).def \
-  build/$(LEVEL)/final.gds=$(HANDOFF_DIR)/$(DESIGN_NAME).gds \
+HANDOFF_SIGNED_mlse_top = $(foreach corner,$(HANDOFF_CORNERS),$(GRADE_BUILD)/mlse_tile/views/mlse_tile_$(corner).lib)
+HANDOFF_SIGNED = $(BUILD)/final.def=$(HANDOFF_DIR)/$(DESIGN_NAME).def \
+  $(BUILD)/final.gds=$(HANDOFF_DIR)/$(DESIGN_NAME).gds \
   constraints/$(LEVEL).sdc constraints/$(LEVEL)_shift.sdc $(HANDOFF_SIGNED_$(LEVEL))
 HANDOFF_MANIFEST = python3 scripts/handoff_manifest.py --level $(LEVEL) --report $(SIGNOFF_OUT)/report.json \
   $(addprefix --signed ,$(HANDOFF_SIGNED)) $(if $(filter 1,$(HANDOFF_ALLOW_UNSIGNED)),--allow-unsigned)

@@ -22,7 +22,8 @@ link_design $top
 
 # Read the functional constraints
 puts "synthesis: constraints $::env(SDC_FILE)"
-read_sdc -read_dir /opt/signoff -read_dir $::env(PROJECT_ROOT)/flow/$::env(LEVEL) $::env(SDC_FILE)
+read_sdc -read_dir /opt/signoff -read_dir $::env(PROJECT_ROOT)/flow/$::env(LEVEL) -read_dir $::env(PROJECT_ROOT)/constraints \
+    $::env(SDC_FILE)
 
 # Build the netlist with the stages that the equivalence check follows
 synthesize -stages $out/stages
