@@ -195,10 +195,15 @@ the ports under the interface rules:
        reset together
    * - top 108
      - bit 1 of the retire timer's next value inverted in lane 5
-     - equivalent at every port. The timer then counts 10, 11, 8, 5, 6, 7, 4,
-       1 after a window and reaches 1 in the same cycle as before, and while
-       idle it cycles through 0, 2 and 3 without reaching 1. The proof did not
-       finish within its time limit
+     - equivalent at every port by an argument, not by a proof: sign-off's
+       equivalence proof of this mutant stopped at its time limit, undecided.
+       The argument, read from the mutated logic (the inversion acts on every
+       next value but the reset value): at the end of a window the mutant
+       loads 10 for 8 and counts 10, 11, 8, 5, 6, 7, 4, 1, reaching 1, the
+       only value that retires a bank, in the same cycle as the original;
+       after 1, and while idle, it cycles through 2, 3 and 0 and never
+       reaches 1; the end of a window reloads it from any value, as it does
+       the original; and the timer drives nothing but the retire signal
    * - tile 21
      - the write enable of table entry 63 stuck at 1
      - entry 63 is the last written in every load, so the extra writes are
