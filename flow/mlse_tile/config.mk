@@ -36,6 +36,15 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
 
 # Floorplan
 export CORE_UTILIZATION      = 54
+
+# Both grades share one outline. The 1.25 GHz grade's netlist is about 2%
+# larger, so at 54% its die came out 0.6 um wider (6,199 against 6,107 um2),
+# and the top's outline, which follows from the tile's, grew with it. The
+# grade takes the product's die, 78.147 um square (54% of the product's scan
+# netlist, release 1.0), which its scan netlist fills to about 55%.
+ifeq ($(GRADE),1250)
+  export TILE_DIE_UM = 78.147
+endif
 export CORE_ASPECT_RATIO     = 1
 export CORE_MARGIN           = 1.08
 export MIN_ROUTING_LAYER     = M2

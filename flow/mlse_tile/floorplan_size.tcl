@@ -21,9 +21,23 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set area_um [expr {$area / $dbu / $dbu}]
 set scan_um [expr {($area + $growth) / $dbu / $dbu}]
 
-# Size the core for the target utilization of the scan netlist
+# Size the core for the target utilization of the scan netlist, or, where
+# TILE_DIE_UM fixes the die's edge, take that die with the core inset by
+# CORE_MARGIN on every side
 set target $::env(CORE_UTILIZATION)
-set ::env(CORE_UTILIZATION) [format %.3f [expr {$target * $area_um / $scan_um}]]
-puts [format "floorplan: cells %.1f um2, with scan flops %.1f um2, core %.1f um2 for %s%%" \
-    $area_um $scan_um [expr {$scan_um * 100.0 / $target}] $target]
-puts "floorplan: utilization of the synthesized netlist set to $::env(CORE_UTILIZATION)%"
+if {[info exists ::env(TILE_DIE_UM)] && $::env(TILE_DIE_UM) ne ""} {
+    set die $::env(TILE_DIE_UM)
+    set margin $::env(CORE_MARGIN)
+    set ::env(DIE_AREA) "0 0 $die $die"
+    set ::env(CORE_AREA) "$margin $margin [expr {$die - $margin}] [expr {$die - $margin}]"
+    unset ::env(CORE_UTILIZATION)
+    set core_um [expr {($die - 2 * $margin) * ($die - 2 * $margin)}]
+    puts [format "floorplan: cells %.1f um2, with scan flops %.1f um2, die fixed at %s um, about %.1f%% of its core with scan flops" \
+        $area_um $scan_um $die [expr {$scan_um * 100.0 / $core_um}]]
+    puts "floorplan: die area $::env(DIE_AREA), core area $::env(CORE_AREA)"
+} else {
+    set ::env(CORE_UTILIZATION) [format %.3f [expr {$target * $area_um / $scan_um}]]
+    puts [format "floorplan: cells %.1f um2, with scan flops %.1f um2, core %.1f um2 for %s%%" \
+        $area_um $scan_um [expr {$scan_um * 100.0 / $target}] $target]
+    puts "floorplan: utilization of the synthesized netlist set to $::env(CORE_UTILIZATION)%"
+}
