@@ -55,7 +55,9 @@ top_signoff: top_final
 # the flow through placement with its proof, early sign-off and floorplan
 # check, then the tile's views and the top's synthesis and early sign-off on
 # them. The two levels' sign-off runs share one testbench build, so they
-# run one after the other.
+# run one after the other. The 1.25 GHz grade's configurations and design
+# files are validated, and checked for the lock and the design; its bench
+# runs at the grade's clock in its full sign-off.
 CI_GROUPS = ci_model ci_function ci_flow
 
 .PHONY: ci $(CI_GROUPS)
@@ -72,6 +74,8 @@ ci_model:
 ci_function:
 	signoff run signoff/mlse_top.toml --only lock,design,bench,mutants,coverage -j 8 --out build/ci/mlse_top
 	signoff run signoff/mlse_tile.toml --only lock,design,bench,mutants,coverage -j 8 --out build/ci/mlse_tile
+	signoff run signoff/mlse_top_1250.toml --only lock,design -j 8 --out build/ci/mlse_top_1250
+	signoff run signoff/mlse_tile_1250.toml --only lock,design -j 8 --out build/ci/mlse_tile_1250
 
 ci_flow:
 	$(MAKE) --no-print-directory -j1 tile_synth tile_place tile_equiv tile_early tile_check tile_views top_synth top_early_synth

@@ -70,6 +70,15 @@ export SCAN_BAND_UM       = 2.16
 export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
 export SCAN_ENABLE_FANOUT = 24
 
+# End each chain on a flop with a synchronous reset, so that scan_out is
+# known after reset in the functional mode. The product's two chains end on
+# such flops as stitched; the 1.25 GHz grade's chain 0 ended on one that
+# reset does not clear, and scan_out[0] stayed unknown after reset in the
+# four-state run of its routed tile, so the grade names them.
+ifeq ($(GRADE),1250)
+  export SCAN_LAST = *$$_SDFF*
+endif
+
 # Pins
 export IO_PLACER_H     = M4
 export IO_PLACER_V     = M5
@@ -92,12 +101,13 @@ export CTS_ARGS         = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_
                           -max_slew 45 -max_skew 35 -sink_clustering_size 24 \
                           -sink_clustering_max_diameter 40
 
-# The 1.25 GHz grade's tile synthesizes to a die 0.6 um wider, and its tree
-# came out with five first-level buffers on the root's BUFx12, whose inputs
-# saw 62 to 63 ps of slew at SS against the constraints' 60 ps. The grade's
-# tree starts at a BUFx16f.
+# The 1.25 GHz grade's tree starts at a BUFx16f and aims its leaves at 40 ps.
+# With the product's settings its root BUFx12 left 62 to 63 ps of slew at SS
+# on the first-level buffers' inputs, and with the BUFx16f alone one leaf
+# buffer's input had 60.1 ps, against the constraints' 60 ps. The grade's
+# netlist is about 2% larger and fills the same die more densely.
 ifeq ($(GRADE),1250)
-  CTS_ARGS += -root_buf BUFx16f_ASAP7_75t_L
+  CTS_ARGS := $(subst -max_slew 45,-max_slew 40,$(CTS_ARGS)) -root_buf BUFx16f_ASAP7_75t_L
 endif
 
 # Repair after the clock tree
