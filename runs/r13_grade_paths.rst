@@ -131,9 +131,30 @@ What followed from the paths
 The paths at 800 ps showed no level that misses after routing, so no lever
 of timing was used: no SLVT beyond what the repair picks, no placement
 regions, no useful skew and no change to the top's feed stages or the RTL.
-The one change is the clock slew: the grade's tile tree starts at a
-BUFx16f (``flow/mlse_tile/config.mk``, for ``GRADE=1250`` only). The tile
-then routed at +31.8 ps setup and +19.2 ps hold by the flow's extraction,
-with a worst clock slew of 54.8 ps at SS, and the top on its views at
-+20.9 ps and +9.3 ps with no global route overflow. The sign-off runs of
-both levels are in ``r14_grade_signoff``.
+Three changes followed, each for ``GRADE=1250`` only
+(``flow/mlse_tile/config.mk``), each judged on the routed tile and its own
+checks:
+
+1. The clock slew: the grade's tile tree starts at a BUFx16f. The wider tile
+   then routed at +31.8 ps setup and +19.2 ps hold by the flow's
+   extraction, with a worst clock slew of 54.8 ps at SS, and its sign-off
+   run passed (setup +39.8 ps).
+2. The outline: at 54% of its own scan netlist the grade's tile was 0.6 um
+   wider than the product's, and the top's outline, which follows from the
+   tile's, grew to 240.62 x 346.68 um against 239.44 x 344.52 um. The grade
+   now takes the product's tile die, 78.147 um square, which its scan
+   netlist fills to 54.9% (the outline check allows 54 +/- 1), so that both
+   grades have one footprint at both levels. Its sign-off run passed
+   (setup +25.7 ps, hold +18.2 ps), but two own checks then failed: scan
+   chain 0 ended on a flop that reset does not clear, so ``scan_out[0]``
+   stayed unknown after reset, and one leaf buffer saw 60.1 ps of clock
+   slew at SS once the chain end was fixed.
+3. The chain ends and the tree: the grade's chains end on flops with a
+   synchronous reset, as the top's do, and its tree aims at 40 ps in place
+   of 45 ps (the tree builder's option to buffer long clock nets was tried
+   first and changed nothing). The tile then routed at +21.8 ps setup and
+   +18.7 ps hold by the flow's extraction, and every own check passed, with
+   a worst clock slew of 56.0 ps at SS.
+
+The sign-off runs of both levels of the grade as released are in
+``r14_grade_signoff``.

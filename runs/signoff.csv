@@ -12,6 +12,19 @@ mlse_tile,setup_slack_ns,0.028551
 mlse_tile,synth_cells,17418
 mlse_tile,timed_endpoints,17610
 mlse_tile,wire_length_um,102924
+mlse_tile_1250,bench_decided_per_cycle,7
+mlse_tile_1250,cell_area_um2,3455.33
+mlse_tile_1250,core_area_um2,5764.45
+mlse_tile_1250,die_area_um2,6106.95
+mlse_tile_1250,excepted_endpoints,0
+mlse_tile_1250,exceptions,2
+mlse_tile_1250,hold_slack_ns,0.018397
+mlse_tile_1250,period_ns,0.8
+mlse_tile_1250,power_mw,12.781
+mlse_tile_1250,setup_slack_ns,0.028084
+mlse_tile_1250,synth_cells,17595
+mlse_tile_1250,timed_endpoints,17610
+mlse_tile_1250,wire_length_um,104467
 mlse_top,bench_decided_per_cycle,7
 mlse_top,cell_area_um2,6431.24
 mlse_top,core_area_um2,81233.8
