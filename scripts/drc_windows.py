@@ -6,6 +6,11 @@ Maps the windows that sign-off's DRC drew in each run folder, and with
 inside a hardened block (whose own sign-off draws its windows) or touches
 the area outside the blocks: an SRAM of the spine, or the channels, the
 logic column and the die's margins.
+
+--drawn-map reads the map that an earlier run of this script printed (its
+"windows: die" and "windows: row" lines, as kept in a run record) and counts
+its drawn windows too, so that draws whose folders are gone still count on
+the same layout.
 """
 
 import argparse
@@ -13,8 +18,6 @@ import glob
 import math
 import os
 import sys
-
-import klayout.db as db
 
 # Metal and via layers of the kit's layer map. A window keeps whole cells
 # and straps that cross it, so its place is taken as the median of the
@@ -30,6 +33,8 @@ def median(values):
 
 
 def window_centre(path):
+    import klayout.db as db  # only the window layouts need it
+
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
@@ -47,6 +52,53 @@ def window_centre(path):
     if not xs or not ys:
         sys.exit(f"drc windows: no clipped metal in {path}")
     return die, median(xs), median(ys)
+
+
+def read_maps(path):
+    """Die size and drawn windows of each map printed by this script in a
+    file, in the order they appear"""
+    maps = []
+    with open(path) as record:
+        for line in record:
+            words = line.split()
+            if "windows:" not in words:
+                continue
+            words = words[words.index("windows:") + 1:]
+            if words[:1] == ["die"]:
+                if len(words) != 11 or words[2] != "x" or words[4] != "um," or words[6] != "x":
+                    sys.exit(f"drc windows: unparsed die line in {path}: {line.strip()}")
+                maps.append({"die": (float(words[1]), float(words[3])),
+                             "grid": (int(words[5]), int(words[7])), "rows": {}})
+            elif words[:1] == ["row"]:
+                if not maps or len(words) != 3 or set(words[2]) - {"#", "."}:
+                    sys.exit(f"drc windows: unparsed row line in {path}: {line.strip()}")
+                maps[-1]["rows"][int(words[1])] = words[2]
+    if not maps:
+        sys.exit(f"drc windows: no map in {path}")
+    result = []
+    for found in maps:
+        columns, count = found["grid"]
+        rows = found["rows"]
+        if sorted(rows) != list(range(count)) or any(len(line) != columns for line in rows.values()):
+            sys.exit(f"drc windows: {path} holds {len(rows)} rows of a {columns} x {count} map")
+        drawn = {(column, row) for row, line in rows.items() for column, mark in enumerate(line) if mark == "#"}
+        result.append((found["die"], drawn))
+    return result
+
+
+def def_die(path):
+    """Die width and height in um from a DEF's DIEAREA"""
+    units = None
+    with open(path) as def_file:
+        for line in def_file:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(words[3])
+            elif words[:1] == ["DIEAREA"]:
+                if units is None or len(words) < 9:
+                    sys.exit(f"drc windows: unparsed DIEAREA in {path}")
+                return ((float(words[6]) - float(words[2])) / units, (float(words[7]) - float(words[3])) / units)
+    sys.exit(f"drc windows: no DIEAREA in {path}")
 
 
 def macro_sizes(lefs):
@@ -105,8 +157,12 @@ def main():
     parser.add_argument("--def", dest="def_file", help="the layout's DEF, to place the windows not drawn")
     parser.add_argument("--lef", action="append", default=[], help="LEF of macros placed in --def (repeat)")
     parser.add_argument("--block", default="mlse_tile", help="the hardened block among the macros")
-    parser.add_argument("runs", nargs="+", help="sign-off output folders with drc/window*.gds")
+    parser.add_argument("--drawn-map", action="append", default=[],
+                        help="a run record holding an earlier map of the same layout (repeat)")
+    parser.add_argument("runs", nargs="*", help="sign-off output folders with drc/window*.gds")
     args = parser.parse_args()
+    if not args.runs and not args.drawn_map:
+        sys.exit("drc windows: no run folder and no --drawn-map")
 
     drawn = {}
     die = None
@@ -125,10 +181,24 @@ def main():
             sys.exit(f"drc windows: {run} has {len(paths)} window files on {len(cells)} grid places")
         print(f"windows: {run}: {len(paths)} windows")
 
-    columns = math.ceil(die.width() / args.size)
-    rows = math.ceil(die.height() / args.size)
+    if die is not None:
+        width, height = die.width(), die.height()
+    elif args.def_file:
+        width, height = def_die(args.def_file)
+    else:
+        sys.exit("drc windows: --drawn-map without a run folder needs --def for the die")
+    for path in args.drawn_map:
+        same = [cells for size, cells in read_maps(path)
+                if abs(size[0] - width) < 0.001 and abs(size[1] - height) < 0.001]
+        if len(same) != 1:
+            sys.exit(f"drc windows: {path} holds {len(same)} maps of a {width:.3f} x {height:.3f} um die, not one")
+        for cell in same[0]:
+            drawn.setdefault(cell, []).append(os.path.basename(path))
+        print(f"windows: {path}: {len(same[0])} windows drawn by its map")
+    columns = math.ceil(width / args.size)
+    rows = math.ceil(height / args.size)
     total = columns * rows
-    print(f"windows: die {die.width():.3f} x {die.height():.3f} um, {columns} x {rows} = {total} windows")
+    print(f"windows: die {width:.3f} x {height:.3f} um, {columns} x {rows} = {total} windows")
     for row in reversed(range(rows)):
         line = "".join("#" if (column, row) in drawn else "." for column in range(columns))
         print(f"windows: row {row:3d} {line}")
@@ -138,7 +208,7 @@ def main():
         print("windows: not drawn: " + " ".join(f"({column},{row})" for column, row in missing))
         if args.def_file:
             boxes = placed_macros(args.def_file, macro_sizes(args.lef))
-            width, height = die.width() / columns, die.height() / rows
+            width, height = width / columns, height / rows
             kinds = {}
             for column, row in missing:
                 box = (column * width, row * height, (column + 1) * width, (row + 1) * height)
