@@ -65,7 +65,7 @@ def main():
     header = ["figure"] + [f"{level}, {grade}" for grade, level in columns]
     lines = [header]
     for row in ROWS:
-        lines.append([row[0]] + [value(*reports[column], row) for column in columns])
+        lines.append([row[0]] + [value(reports[column][0], row, reports[column][1]) for column in columns])
     block = ["block leakage, top and 8 tiles (uW)"]
     for grade, level in columns:
         if level == "mlse_tile":
