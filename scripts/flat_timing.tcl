@@ -97,6 +97,8 @@ puts "flat: $tag $figures"
 set out $::env(FLAT_OUT)
 report_checks -path_delay min -through $inputs -group_path_count 5 -digits 1 > $out/${view}_${mode}_${corner}_hold_paths.txt
 report_checks -path_delay max -through $outputs -group_path_count 5 -digits 1 > $out/${view}_${mode}_${corner}_setup_paths.txt
+# and the worst hold paths of the whole design, wherever they lie
+report_checks -path_delay min -group_path_count 10 -digits 1 > $out/${view}_${mode}_${corner}_worst_hold_paths.txt
 set handle [open $out/${view}_${mode}_${corner}.txt w]
 puts $handle $figures
 close $handle
