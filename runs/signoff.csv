@@ -39,3 +39,17 @@ mlse_top,setup_slack_ns,0.03182
 mlse_top,synth_cells,25532
 mlse_top,timed_endpoints,42132
 mlse_top,wire_length_um,528604
+mlse_top_1250,bench_decided_per_cycle,7
+mlse_top_1250,cell_area_um2,6235.84
+mlse_top_1250,core_area_um2,81233.8
+mlse_top_1250,die_area_um2,82490.5
+mlse_top_1250,excepted_endpoints,2028
+mlse_top_1250,exceptions,18
+mlse_top_1250,hold_slack_ns,0.006236
+mlse_top_1250,max_delays_ns,0.8
+mlse_top_1250,period_ns,0.8
+mlse_top_1250,power_mw,150.286
+mlse_top_1250,setup_slack_ns,0.021678
+mlse_top_1250,synth_cells,25988
+mlse_top_1250,timed_endpoints,42132
+mlse_top_1250,wire_length_um,517150

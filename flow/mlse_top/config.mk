@@ -174,6 +174,13 @@ ECO_HOLD_MARGIN = 9
 # further 9.9 ps below the top alone, where the ports' reference register
 # moves with the tiles' registers
 ECO_INPUT_HOLD_EXTRA = 10
+# At 800 ps the ECO read every sample input end at 19 ps or more, but the
+# final extraction read in_data[33] at 5.6 ps, sign-off at 2.4 ps and flat
+# timing at -2.1 ps, 21 ps below the ECO against 14.6 ps in the product, so
+# the grade's input ends get 20 ps more
+ifeq ($(GRADE),1250)
+  ECO_INPUT_HOLD_EXTRA = 20
+endif
 # Sign-off judges slew and load at their limits, on the same extracted wires
 ECO_SLEW_MARGIN = 0
 ECO_CAP_MARGIN = 0
