@@ -200,3 +200,45 @@ confirms them.
      - 6,431 cells, die 82,490
      - 36,567 placed
      - r12_head_rebuild
+   * - mlse_tile_1250
+     - placement at 800 ps, then routed with the grade's tree, outline and
+       chain-end settings
+     - 45.0 placed; 21.8 routed (flow extraction)
+     - 0
+     - 18.7 (flow extraction)
+     - 0
+     - 
+     - die 6,107
+     - 
+     - r13_grade_paths
+   * - mlse_top_1250
+     - placement at 800 ps, then routed on the grade's tile views
+     - 4.7 placed
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r13_grade_paths
+   * - mlse_tile_1250
+     - full sign-off (PASS)
+     - 28.1
+     - 0
+     - 18.4
+     - 0
+     - 0 (default draw)
+     - 3,455 cells, die 6,107
+     - 20,637 placed
+     - r14_grade_signoff
+   * - mlse_top_1250
+     - full sign-off (PASS), flat hold -2.1 ps; ECO input hold raised, flat
+       hold +7.8 ps, sign-off without bench, coverage, mutants and drc
+     - 21.7
+     - 0
+     - 6.2 (2.4 before the ECO change)
+     - 4 (resolved by the router)
+     - 0 (default draw, layout before the ECO change)
+     - 6,236 cells, die 82,490
+     - 35,800 placed
+     - r14_grade_signoff
