@@ -2,7 +2,8 @@ MLSE block integration notes
 ============================
 
 ``mlse_top`` is a hard block on ASAP7 that decides 512-sample PAM4 windows at
-1.125 GHz. Eight copies of the hardened tile ``mlse_tile`` stand in two
+1.125 GHz, or at 1.25 GHz in its faster speed grade (section "The 1.25 GHz
+speed grade"). Eight copies of the hardened tile ``mlse_tile`` stand in two
 columns on either side of an SRAM spine, signals route on M2 to M7, and an M8
 and M9 mesh carries the supply over the whole outline. You place it as one
 macro, give it two clocks, two resets and one supply pair, and connect its
@@ -19,7 +20,9 @@ Hand-off views
 
 ``make handoff`` collects the views of each level in ``build/handoff/mlse_tile``
 and ``build/handoff/mlse_top``, with a manifest that lists the files. Both
-levels get the same set of views.
+levels get the same set of views. ``make handoff GRADE=1250`` writes the
+1.25 GHz grade's views in ``build/g1250/handoff``; the tables below are the
+product's unless they say otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -617,6 +620,128 @@ extraction, reads setup +31.8 ps at SS and hold +8.4 ps at FF in ``func``
      - 57.6
      - 26.0
      - ``r11_release_1_0``
+
+The 1.25 GHz speed grade
+------------------------
+
+Release 1.1 adds a faster grade of the same block: the same RTL, outline,
+pins, floorplan, supply grid, resets and scan, signed off with ``clk`` at
+800 ps (1.25 GHz) in place of 889 ps. Everything in these notes holds for
+the grade except what this section gives. Build it with ``GRADE=1250`` on
+any make target; the 1.125 GHz product is the default (``GRADE=1125``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.125 GHz product
+     - 1.25 GHz grade
+   * - ``clk`` period, ``func`` mode
+     - 889 ps
+     - 800 ps
+   * - ``reg_clk``, ``shift`` mode
+     - 4.0 ns, both clocks 5.0 ns
+     - the same
+   * - decided symbols
+     - 7 per cycle, 7.875 GBd
+     - 7 per cycle, 8.75 GBd
+   * - sample input, decision output, register port budgets
+     - 355 ps, 400 ps, 2.0 ns
+     - the same absolute budgets
+   * - what the block keeps of the cycle after the input budget and the
+       27 ps uncertainty
+     - 507 ps
+     - 418 ps
+   * - ``rst_n`` to its synchronizer, ``scan_in`` and ``scan_out`` in
+       ``func``
+     - at most 889 ps
+     - at most 800 ps
+   * - outline and pins
+     - 239.436 x 344.520 um, tile 78.147 um square
+     - the same outline and tile die
+   * - hand-off folder
+     - ``build/handoff/mlse_tile``, ``build/handoff/mlse_top``
+     - ``build/g1250/handoff/mlse_tile``, ``build/g1250/handoff/mlse_top``
+
+The budgets are absolute, because your side's delays do not shrink with
+the clock: the grade keeps the 355 ps and 400 ps at the ports and takes the
+89 ps out of the block's own share. Each grade is a layout of its own, so
+take every view from that grade's hand-off folder and never mix them: the
+timing views, netlists and SPEF of one grade do not describe the other, and
+the grade's scan order, although its chains have the lengths and
+polarities of the table under "Scan", is that of its own routed netlists.
+Each folder's stand-alone constraints carry its grade's period, and its
+manifest lists its files.
+
+The grade's figures come from run ``r15_release_1_1`` (the grade's
+sign-off runs of the release build); the product's in that run are those of
+``r11_release_1_0``, since both layouts of the product were rebuilt byte for
+byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - product
+     - grade
+     - run
+   * - ``clk`` mean insertion delay at SS, TT, FF (ps)
+     - 408.8, 303.7, 243.7
+     - 418.7, 312.3, 251.2
+     - ``r15_release_1_1``
+   * - ``reg_clk`` mean insertion delay at SS, TT, FF (ps)
+     - 105.4, 80.1, 66.2
+     - 104.4, 80.1, 66.7
+     - ``r15_release_1_1``
+   * - top's setup slack at SS, hold slack at FF (ps)
+     - +31.8, +8.4
+     - +21.7, +6.2
+     - ``r15_release_1_1``
+   * - flat setup at SS, flat hold at FF across both levels (ps)
+     - +21.9, +6.8
+     - +16.8, +7.8
+     - ``r15_release_1_1``
+   * - worst setup slack at the decision outputs, SS (ps)
+     - see "Port budgets"
+     - +76.9 (``out_data[25]``)
+     - ``r15_release_1_1``
+   * - worst hold at the sample input, FF, flat (ps)
+     - see "Port budgets"
+     - +7.8 (``in_data[126]``)
+     - ``r15_release_1_1``
+   * - power on the sustained workload, TT, glitches left out
+     - 135.3 mW, each tile at 11.31 mW
+     - 150.3 mW, each tile at 12.78 mW
+     - ``r15_release_1_1``
+   * - energy of the workload run, the tiles' included
+     - 865.4 nJ in 6,393.7 ns
+     - 884.5 nJ in 5,885.6 ns
+     - ``r15_release_1_1``
+   * - leakage of one tile
+     - 7.9 uW
+     - 12.6 uW
+     - ``r15_release_1_1``
+   * - leakage of the top, the six SRAMs' 773.4 uW included and the tiles'
+       left out
+     - 786.5 uW
+     - 789.7 uW
+     - ``r15_release_1_1``
+   * - static drop in the top, worst rail (limit 2.5%)
+     - 0.92%
+     - 1.04%
+     - ``r15_release_1_1``
+   * - SLVT share, tile and top (limit 25%)
+     - 1.7%, 0%
+     - 3.5%, 0%
+     - ``r15_release_1_1``
+
+The grade's tile spends more power and leakage than the product's: it runs
+11% faster, its repair placed 3.5% of its cells in SLVT against 1.7%, and
+its clock tree starts at a stronger root buffer to hold the 60 ps slew at
+the clock pins. The SRAMs' leakage is what their views state, the same in
+both grades. The grade's ECO gives the sample input ends 20 ps of hold
+beyond its margin in place of 10 ps, because flat timing read them 21 ps
+below the ECO at this clock (``r14_grade_signoff``).
 
 What was not checked
 --------------------

@@ -125,6 +125,14 @@ random start states. In the sign-off bench check the twelve runs took
 2.0 s, of which the handover swaps take 1.1 s (12,600 cycles). Before the
 handover swaps, the twelve runs took 12.2 s at a load average of about 10.
 
+The 1.25 GHz grade's sign-off runs the same twelve runs with the clocks of
+its period (``+period_ns=0.8`` on every run, from the grade's design files,
+which ``scripts/grade_designs.py`` derives from the product's): in release
+1.1 every run passed bit-exact at both levels of the grade, on the RTL, on
+the synthesized netlist and on the final netlist, with 7 decided symbols
+per cycle on ``test=workload``, and its mutant and coverage checks gave the
+product's figures (``r15_release_1_1``).
+
 Mutants and coverage
 --------------------
 
