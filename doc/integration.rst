@@ -751,8 +751,10 @@ and every path, power and drop figure that involves them is an estimate.
 
 DRC runs on windows of 10 um that sign-off draws, not on the whole die.
 Sign-off draws 36 of the tile's 64 windows and 168 of the top's 840
-(``r11_release_1_0``). With six further seeds the draws covered every window
-of the tile, with no violation (``r10_drc_windows``).
+(``r15_release_1_1``). With further seeds the draws covered every window
+of the tile in both grades, and part of each top, with no violation
+(``r10_drc_windows``, ``r16_drc_release_1_1``, which also says where each
+window never drawn lies).
 
 .. list-table::
    :header-rows: 1
@@ -760,15 +762,18 @@ of the tile, with no violation (``r10_drc_windows``).
    * - level
      - windows
      - drawn by sign-off
-     - drawn in all
+     - drawn in all, product
+     - drawn in all, 1.25 GHz grade
    * - ``mlse_tile``
      - 64
      - 36
-     - 64
+     - 64 (7 draws)
+     - 64 (8 draws)
    * - ``mlse_top``
      - 840
      - 168
-     - 645 (22 draws, ``r10_drc_windows``)
+     - 645 (22 draws)
+     - 424 (9 draws)
 
 The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells'
 pins and extracted no device, took the SRAMs as their LEF pins, and at the top

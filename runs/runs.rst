@@ -242,3 +242,35 @@ confirms them.
      - 6,236 cells, die 82,490
      - 35,800 placed
      - r14_grade_signoff
+   * - mlse_tile, mlse_tile_1250
+     - clean rebuild of release 1.1, release sign-off of both grades (PASS),
+       hand-off
+     - 28.6; 28.1
+     - 0
+     - 18.4; 18.4
+     - 0
+     - 0 (default draws)
+     - 3,370 and 3,455 cells, die 6,107
+     - 20,299 and 20,637 placed
+     - r15_release_1_1
+   * - mlse_top, mlse_top_1250
+     - clean rebuild of release 1.1, release sign-off of both grades (PASS),
+       flat timing, hand-off
+     - 31.8; 21.7
+     - 0
+     - 8.4; 6.2
+     - 0; 4 (resolved by the router)
+     - 0 (default draws)
+     - 6,431 and 6,236 cells, die 82,490
+     - 36,567 and 35,800 placed
+     - r15_release_1_1
+   * - mlse_tile_1250, mlse_top_1250
+     - DRC seeds on the released layouts: tile all 64 windows, top 424 of 840
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - r16_drc_release_1_1
