@@ -773,7 +773,7 @@ window never drawn lies).
      - 840
      - 168
      - 645 (22 draws)
-     - 424 (9 draws)
+     - 502 (13 draws)
 
 The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells'
 pins and extracted no device, took the SRAMs as their LEF pins, and at the top

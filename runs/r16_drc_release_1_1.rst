@@ -145,101 +145,115 @@ beside the release build, the clean-clone CI run or each other.
      - 0
      - 170,181
      - 2,365
+   * - seed 9
+     - 168
+     - 0
+     - 170,654
+     - 2,230
+   * - seed 10
+     - 168
+     - 0
+     - 172,627
+     - 2,251
+   * - seed 11
+     - 168
+     - 0
+     - 172,889
+     - 2,234
+   * - seed 12
+     - 168
+     - 0
+     - 167,138
+     - 2,232
 
 The map puts column 0 at the west edge and row 0 at the south edge; ``#``
 marks a window drawn at least once::
 
   windows: die 239.436 x 344.520 um, 24 x 35 = 840 windows
-  windows: row  34 ........#....###......#.
-  windows: row  33 .#..#..#......#######...
-  windows: row  32 #...#......#...#.#....##
-  windows: row  31 #...#...########.....##.
-  windows: row  30 ........########.#......
-  windows: row  29 .##.....#########......#
-  windows: row  28 .#.##.#.#.######.....#..
-  windows: row  27 ...#..#.########..###..#
-  windows: row  26 .#.....#########.#.#...#
-  windows: row  25 ..#.###.#.######..###...
+  windows: row  34 ........#..#.###.#....##
+  windows: row  33 .#..#..#..#...#######...
+  windows: row  32 #...#...#..#...####.#.##
+  windows: row  31 ##..#.##########...#.##.
+  windows: row  30 ....##..##########....#.
+  windows: row  29 .##.....#########.#....#
+  windows: row  28 .#.##.#.########.....#..
+  windows: row  27 ..##..#.########..###..#
+  windows: row  26 .##....###########.#...#
+  windows: row  25 ..#.############.#####.#
   windows: row  24 ##..#...#.####.#..##....
-  windows: row  23 #.###.#.########...##...
-  windows: row  22 .#####.#######.###...#..
-  windows: row  21 ........########........
-  windows: row  20 ..###...######.#......##
-  windows: row  19 #....###############.#..
+  windows: row  23 #.#####.########..####..
+  windows: row  22 .#####.#######.###...##.
+  windows: row  21 ...##...########.#......
+  windows: row  20 #####...########......##
+  windows: row  19 #..#.#################..
   windows: row  18 ..#.############.#####.#
-  windows: row  17 #######.###########.####
-  windows: row  16 .....#..#.####.#...###..
+  windows: row  17 ###################.####
+  windows: row  16 ..####.##.####.#.#####..
   windows: row  15 ....##..######.##..#....
-  windows: row  14 ...#...#######.#..##....
-  windows: row  13 ...#...##.#####.#....#..
-  windows: row  12 #.......######.#........
-  windows: row  11 ..#..#....######.....##.
-  windows: row  10 ....#.#.######.###..#..#
-  windows: row   9 ....#..##.####.###..#.##
-  windows: row   8 #..####.########.......#
+  windows: row  14 ...#...#######.#..##...#
+  windows: row  13 ...##..##.#######....#..
+  windows: row  12 ##..#...######.#.#.#..#.
+  windows: row  11 ..#.##....######...#.###
+  windows: row  10 ..#.###.######.###..#..#
+  windows: row   9 #...#..##.####.###..#.##
+  windows: row   8 #..#############.##...##
   windows: row   7 .##.....#########...##.#
-  windows: row   6 ..#..##.########....#.##
-  windows: row   5 .##.#.##########.#.#....
-  windows: row   4 ..#.##..##...######.#...
-  windows: row   3 .##.....#...#.###.###..#
+  windows: row   6 ..#..##.########...##.##
+  windows: row   5 ###.#.##########.#.#...#
+  windows: row   4 .#####..##...######.#.#.
+  windows: row   3 .##.#..##..##.###.###..#
   windows: row   2 ..#..#..#.....#####.....
-  windows: row   1 .#.#...##..###.#..#.....
-  windows: row   0 ##..#.###...#.####..#..#
-  windows: 424 of 840 drawn at least once
+  windows: row   1 .#.#..###.######.##.....
+  windows: row   0 ###.#.###...#.####.##..#
+  windows: 502 of 840 drawn at least once
 
 The windows not drawn, by where they lie (column, row)::
 
-  windows: not drawn, wholly inside a mlse_tile: 214; over an SRAM of the spine: 18; in the channels, the logic column or the margins: 184
+  windows: not drawn, wholly inside a mlse_tile: 177; over an SRAM of the spine: 14; in the channels, the logic column or the margins: 147
 
-wholly inside a tile (214)::
+wholly inside a tile (177)::
 
-  (2,1) (4,1) (5,1) (6,1) (17,1) (19,1) (20,1) (21,1) (22,1) (1,2) (3,2) (4,2)
-  (6,2) (19,2) (20,2) (21,2) (22,2) (3,3) (4,3) (5,3) (6,3) (17,3) (21,3)
-  (22,3) (1,4) (3,4) (6,4) (19,4) (21,4) (22,4) (3,5) (5,5) (18,5) (20,5)
-  (21,5) (22,5) (1,6) (3,6) (4,6) (17,6) (18,6) (19,6) (21,6) (3,7) (4,7)
-  (5,7) (6,7) (17,7) (18,7) (19,7) (22,7) (1,10) (2,10) (3,10) (5,10) (18,10)
-  (19,10) (21,10) (22,10) (1,11) (3,11) (4,11) (6,11) (17,11) (18,11) (19,11)
-  (20,11) (1,12) (2,12) (3,12) (4,12) (5,12) (6,12) (17,12) (18,12) (19,12)
-  (20,12) (21,12) (22,12) (1,13) (2,13) (4,13) (5,13) (6,13) (17,13) (18,13)
-  (19,13) (20,13) (22,13) (1,14) (2,14) (4,14) (5,14) (6,14) (17,14) (20,14)
-  (21,14) (22,14) (1,15) (2,15) (3,15) (6,15) (17,15) (18,15) (20,15) (21,15)
-  (22,15) (1,18) (3,18) (22,18) (1,19) (2,19) (3,19) (4,19) (20,19) (22,19)
-  (1,20) (5,20) (6,20) (17,20) (18,20) (19,20) (20,20) (21,20) (1,21) (2,21)
-  (3,21) (4,21) (5,21) (6,21) (17,21) (18,21) (19,21) (20,21) (21,21) (22,21)
-  (6,22) (18,22) (19,22) (20,22) (22,22) (1,23) (5,23) (17,23) (18,23) (21,23)
-  (22,23) (2,24) (3,24) (5,24) (6,24) (17,24) (20,24) (21,24) (22,24) (1,27)
-  (2,27) (4,27) (5,27) (17,27) (21,27) (22,27) (2,28) (5,28) (17,28) (18,28)
-  (19,28) (20,28) (22,28) (3,29) (4,29) (5,29) (6,29) (17,29) (18,29) (19,29)
-  (20,29) (21,29) (22,29) (1,30) (2,30) (3,30) (4,30) (5,30) (6,30) (18,30)
-  (19,30) (20,30) (21,30) (22,30) (1,31) (2,31) (3,31) (5,31) (6,31) (17,31)
-  (18,31) (19,31) (20,31) (1,32) (2,32) (3,32) (5,32) (6,32) (18,32) (19,32)
-  (20,32) (21,32) (2,33) (3,33) (5,33) (6,33) (21,33) (22,33)
+  (2,1) (4,1) (5,1) (19,1) (20,1) (21,1) (22,1) (1,2) (3,2) (4,2) (6,2) (19,2)
+  (20,2) (21,2) (22,2) (3,3) (5,3) (6,3) (17,3) (21,3) (22,3) (6,4) (19,4)
+  (21,4) (3,5) (5,5) (18,5) (20,5) (21,5) (22,5) (1,6) (3,6) (4,6) (17,6)
+  (18,6) (21,6) (3,7) (4,7) (5,7) (6,7) (17,7) (18,7) (19,7) (22,7) (1,10)
+  (3,10) (18,10) (19,10) (21,10) (22,10) (1,11) (3,11) (6,11) (17,11) (18,11)
+  (20,11) (2,12) (3,12) (5,12) (6,12) (18,12) (20,12) (21,12) (1,13) (2,13)
+  (5,13) (6,13) (17,13) (18,13) (19,13) (20,13) (22,13) (1,14) (2,14) (4,14)
+  (5,14) (6,14) (17,14) (20,14) (21,14) (22,14) (1,15) (2,15) (3,15) (6,15)
+  (17,15) (18,15) (20,15) (21,15) (22,15) (1,18) (3,18) (22,18) (1,19) (2,19)
+  (4,19) (22,19) (5,20) (6,20) (17,20) (18,20) (19,20) (20,20) (21,20) (1,21)
+  (2,21) (5,21) (6,21) (18,21) (19,21) (20,21) (21,21) (22,21) (6,22) (18,22)
+  (19,22) (20,22) (1,23) (17,23) (22,23) (2,24) (3,24) (5,24) (6,24) (17,24)
+  (20,24) (21,24) (22,24) (1,27) (4,27) (5,27) (17,27) (21,27) (22,27) (2,28)
+  (5,28) (17,28) (18,28) (19,28) (20,28) (22,28) (3,29) (4,29) (5,29) (6,29)
+  (17,29) (19,29) (20,29) (21,29) (22,29) (1,30) (2,30) (3,30) (6,30) (18,30)
+  (19,30) (20,30) (21,30) (2,31) (3,31) (5,31) (17,31) (18,31) (20,31) (1,32)
+  (2,32) (3,32) (5,32) (6,32) (19,32) (21,32) (2,33) (3,33) (5,33) (6,33)
+  (21,33) (22,33)
 
-over an SRAM of the spine (18)::
+over an SRAM of the spine (14)::
 
-  (9,9) (14,9) (14,10) (8,11) (9,11) (14,12) (9,13) (15,13) (14,14) (14,15)
-  (9,16) (14,16) (14,20) (14,22) (9,24) (14,24) (9,25) (9,28)
+  (9,9) (14,9) (14,10) (8,11) (9,11) (14,12) (9,13) (14,14) (14,15) (9,16)
+  (14,16) (14,22) (9,24) (14,24)
 
-touching a channel, the logic column or a margin (184)::
+touching a channel, the logic column or a margin (147)::
 
-  (2,0) (3,0) (5,0) (9,0) (10,0) (11,0) (13,0) (18,0) (19,0) (21,0) (22,0)
-  (0,1) (9,1) (10,1) (14,1) (16,1) (23,1) (0,2) (7,2) (9,2) (10,2) (11,2)
-  (12,2) (13,2) (23,2) (0,3) (7,3) (9,3) (10,3) (11,3) (13,3) (0,4) (7,4)
-  (10,4) (11,4) (12,4) (23,4) (0,5) (16,5) (23,5) (0,6) (7,6) (16,6) (0,7)
-  (7,7) (1,8) (2,8) (7,8) (16,8) (17,8) (18,8) (19,8) (20,8) (21,8) (22,8)
-  (0,9) (1,9) (2,9) (3,9) (5,9) (6,9) (18,9) (19,9) (21,9) (0,10) (7,10)
-  (0,11) (7,11) (16,11) (23,11) (7,12) (16,12) (23,12) (0,13) (23,13) (0,14)
-  (16,14) (23,14) (0,15) (7,15) (23,15) (0,16) (1,16) (2,16) (3,16) (4,16)
-  (6,16) (7,16) (16,16) (17,16) (18,16) (22,16) (23,16) (7,17) (19,17) (0,18)
-  (16,18) (23,19) (0,20) (7,20) (16,20) (0,21) (7,21) (16,21) (23,21) (0,22)
-  (23,22) (7,23) (16,23) (23,23) (7,24) (16,24) (23,24) (0,25) (1,25) (3,25)
-  (7,25) (16,25) (17,25) (21,25) (22,25) (23,25) (0,26) (2,26) (3,26) (4,26)
-  (5,26) (6,26) (16,26) (18,26) (20,26) (21,26) (22,26) (0,27) (7,27) (16,27)
-  (0,28) (7,28) (16,28) (23,28) (0,29) (7,29) (0,30) (7,30) (16,30) (23,30)
-  (7,31) (16,31) (23,31) (7,32) (8,32) (9,32) (10,32) (12,32) (13,32) (14,32)
-  (16,32) (0,33) (8,33) (9,33) (10,33) (11,33) (12,33) (13,33) (23,33) (0,34)
-  (1,34) (2,34) (3,34) (4,34) (5,34) (6,34) (7,34) (9,34) (10,34) (11,34)
-  (12,34) (16,34) (17,34) (18,34) (19,34) (20,34) (21,34) (23,34)
+  (3,0) (5,0) (9,0) (10,0) (11,0) (13,0) (18,0) (21,0) (22,0) (0,1) (9,1)
+  (16,1) (23,1) (0,2) (7,2) (9,2) (10,2) (11,2) (12,2) (13,2) (23,2) (0,3)
+  (9,3) (10,3) (13,3) (0,4) (7,4) (10,4) (11,4) (12,4) (23,4) (16,5) (0,6)
+  (7,6) (16,6) (0,7) (7,7) (1,8) (2,8) (16,8) (19,8) (20,8) (21,8) (1,9) (2,9)
+  (3,9) (5,9) (6,9) (18,9) (19,9) (21,9) (0,10) (7,10) (0,11) (7,11) (16,11)
+  (7,12) (16,12) (23,12) (0,13) (23,13) (0,14) (16,14) (0,15) (7,15) (23,15)
+  (0,16) (1,16) (6,16) (16,16) (22,16) (23,16) (19,17) (0,18) (16,18) (23,19)
+  (7,20) (16,20) (0,21) (7,21) (16,21) (23,21) (0,22) (23,22) (7,23) (16,23)
+  (23,23) (7,24) (16,24) (23,24) (0,25) (1,25) (3,25) (16,25) (22,25) (0,26)
+  (3,26) (4,26) (5,26) (6,26) (18,26) (20,26) (21,26) (22,26) (0,27) (7,27)
+  (16,27) (0,28) (7,28) (16,28) (23,28) (0,29) (7,29) (0,30) (7,30) (23,30)
+  (16,31) (23,31) (7,32) (9,32) (10,32) (12,32) (13,32) (14,32) (0,33) (8,33)
+  (9,33) (11,33) (12,33) (13,33) (23,33) (0,34) (1,34) (2,34) (3,34) (4,34)
+  (5,34) (6,34) (7,34) (9,34) (10,34) (12,34) (16,34) (18,34) (19,34) (20,34)
+  (21,34)
 
 Product: top
 ------------

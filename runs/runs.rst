@@ -265,7 +265,7 @@ confirms them.
      - 36,567 and 35,800 placed
      - r15_release_1_1
    * - mlse_tile_1250, mlse_top_1250
-     - DRC seeds on the released layouts: tile all 64 windows, top 424 of 840
+     - DRC seeds on the released layouts: tile all 64 windows, top 502 of 840
      - 
      - 
      - 
