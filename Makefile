@@ -27,6 +27,10 @@ top_checks: top_final
 	echo "[top checks] channels, pins, macro orientation, taps and layers"; \
 	python3 scripts/top_checks.py --def $(TOP_BUILD)/final.def --tile-lef $(TILE_BUILD)/views/mlse_tile.lef \
 	  --config flow/mlse_top/config.mk | tee $(TOP_RECORDS)/top_checks.txt; [ $${PIPESTATUS[0]} = 0 ] || failed="$$failed layout"; \
+	echo "[top checks] spare cells"; \
+	$(MAKE) --no-print-directory top_floorplan_def || failed="$$failed floorplan_def"; \
+	python3 scripts/spares.py check --floorplan-def $(TOP_BUILD)/floorplan.def --def $(TOP_BUILD)/final.def \
+	  | tee $(TOP_RECORDS)/spares.txt; [ $${PIPESTATUS[0]} = 0 ] || failed="$$failed spares"; \
 	echo "[top checks] SLVT share"; \
 	python3 scripts/slvt_share.py $(TOP_BUILD)/final.def | tee $(TOP_RECORDS)/slvt_share.txt; \
 	  [ $${PIPESTATUS[0]} = 0 ] || failed="$$failed slvt"; \

@@ -330,3 +330,96 @@ on a 50 um pitch. Sign-off models the bumps as 16 um pads' source areas on M9
 (``power.sources``), written by a generator from the grid database. The
 static drop is shared as 0.5% inside the tile and 2.5% in the top, because
 the two add.
+
+Spare cells
+-----------
+
+Both levels carry spare cells in their base, so that a functional fix after
+tape-out can be made in the metal layers alone. The spares are placed in
+groups, and every group holds the same cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - ASAP7 cell
+     - use in a fix
+   * - two inverters
+     - ``INVx1``
+     - polarity, the select of a mux
+   * - one buffer
+     - ``BUFx2``
+     - a longer connection or a load split
+   * - a 2-input NAND and a 2-input NOR
+     - ``NAND2x1``, ``NOR2x1``
+     - enables, decodes, merged conditions
+   * - an AND-OR-invert and an OR-AND-invert
+     - ``AOI21x1``, ``OAI21x1``
+     - set and clear terms of a state bit
+   * - a 2:1 mux
+     - ``AO22x1`` with one of the inverters
+     - a selected value, such as read data
+   * - an XOR
+     - ``XOR2x1``
+     - a compare, a toggle or a parity bit
+   * - two flip-flops
+     - ``DFFHQNx1``, ``DFFASRHQNx1``
+     - a new state bit, with or without reset
+
+ASAP7 has no 2:1 mux cell, so the group's ``AO22x1`` and one inverter make
+one. The cells are RVT, because a spare waits in the base for most of the
+block's life and leaks while it does.
+
+The logic that most likely needs a fix is the control: in the top the feed
+scheduler, the bank retire, the parameter swap and the register map, and in
+the tile its control and its output. That logic is built from single state
+bits with synchronous resets, small decodes of a state or an address,
+set and clear terms, and muxes on read data and outputs, and the group gives
+one cell of each. A new state bit with a reset is a ``DFFHQNx1`` with the
+reset gated into its D input, as every register of the block has a
+synchronous reset. The ``DFFASRHQNx1``, with an asynchronous set and reset,
+is there for a bit that must be cleared by a reset synchronizer's output
+directly.
+
+Every spare's inputs are tied through the group's own ``TIELOx1`` (and
+``TIEHIx1`` for the set and reset of the ``DFFASRHQNx1``), and its output is
+left open. The flops are the exception: their clock pins are on ``clk``, so
+that the clock tree reaches them like any other register. A flop with a tied
+clock pin is an unclocked register, which the constraint checks of the flow
+and of sign-off reject, and an ECO that uses a clocked spare needs no change
+of the clock tree. No spare is on a scan chain.
+
+The groups are placed and fixed after the power grid, before any of the
+design's cells is placed, on a regular grid over the level's core. A grid
+point that does not fall on a row moves to the nearest row within half a
+pitch, and is left out if there is none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - grid
+     - groups
+     - spare cells
+     - farthest row point from a group
+     - limit
+   * - tile
+     - 4 x 4, 19 um
+     - 16
+     - 208
+     - 13.5 um
+     - 20 um
+   * - top
+     - 6 x 9, about 40 um
+     - 30
+     - 390
+     - 34.4 um
+     - 40 um
+
+In the top, the points over the tiles move into the channels or to the
+spine's edges, and the points over the SRAM columns move to the logic
+column. The spares count as cells in the utilization and in the power. The
+placer, the repair steps, the clock tree and the post-route ECO leave them
+as placed: the groups are locked, the cells other than the flops and the tie
+nets are marked so that repair does not touch them, and the level's own
+checks compare every spare's cell and place with the floorplan.

@@ -19,16 +19,31 @@ set block [ord::get_db_block]
 set width $::env(PICTURE_WIDTH)
 set png $::env(PICTURE_PNG)
 
-# Draw a level without macros as routed, without the supply nets
+# Draw a level without macros as routed, without the supply nets, with the
+# routing dimmed so that the spare cells show in magenta
 set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+set spares [lmap inst [$block getInsts] {expr {[string match spare_* [$inst getName]] ? $inst : [continue]}}]
 if {[llength $macros] == 0} {
-  save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $png
+  gui::show {
+    gui::set_display_controls Nets/Power visible false
+    gui::set_display_controls Nets/Ground visible false
+    foreach layer [[ord::get_db_tech] getLayers] {
+      if {[$layer getRoutingLevel] > 1 || ([$layer getType] eq "CUT" && [$layer getName] ne "V0")} {
+        gui::set_display_controls Layers/[$layer getName] color #505050
+      }
+    }
+    foreach inst $spares {
+      gui::highlight_inst [$inst getName] 3
+    }
+    save_image -width $width $png
+    gui::hide
+  } false
   exit
 }
 
 # A level with macros is drawn as its floorplan. The routing of the top fills
 # the spine and hides the SRAMs, so the routing is dimmed and the macros and
-# the tiles' port nets are drawn over it. Highlights and labels need the
+# the tiles' port nets and the spare cells are drawn over it. Highlights and labels need the
 # layout viewer, which runs here without a display.
 gui::show {
   # Hide the supply nets and dim every routing and cut layer
@@ -55,6 +70,11 @@ gui::show {
         }
       }
     }
+  }
+
+  # Highlight the spare cells
+  foreach inst $spares {
+    gui::highlight_inst [$inst getName] 3
   }
 
   # Label each SRAM with its bank

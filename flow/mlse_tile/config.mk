@@ -40,10 +40,10 @@ export CORE_UTILIZATION      = 54
 # Both grades share one outline. The 1.25 GHz grade's netlist is about 2%
 # larger, so at 54% its die came out 0.6 um wider (6,199 against 6,107 um2),
 # and the top's outline, which follows from the tile's, grew with it. The
-# grade takes the product's die, 78.147 um square (54% of the product's scan
-# netlist, release 1.0), which its scan netlist fills to about 55%.
+# grade takes the product's die, 78.112 um square (54% of the product's scan
+# netlist with its spare groups), which its own fills to about 55%.
 ifeq ($(GRADE),1250)
-  export TILE_DIE_UM = 78.147
+  export TILE_DIE_UM = 78.112
 endif
 export CORE_ASPECT_RATIO     = 1
 export CORE_MARGIN           = 1.08
@@ -54,9 +54,18 @@ export PRE_FLOORPLAN_TCL     = $(TILE_DIR)/floorplan_size.tcl
 export POST_FLOORPLAN_TCL    = $(TILE_DIR)/floorplan_scan.tcl
 export IO_CONSTRAINTS        = $(TILE_DIR)/pins.tcl
 
-# Power grid
+# Power grid, then the spare groups
 export PDN_TCL      = $(TILE_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TILE_DIR)/pdn_check.tcl
+
+# Spare cells
+# Sixteen groups of 11 cells and two tie cells on a 4 x 4 grid, about 1% of the
+# placed cells. At a pitch of 19 um no row point lies more than 14 um from
+# a group.
+export SPARE_COLUMNS         = 4
+export SPARE_ROWS            = 4
+export SPARE_MAX_DISTANCE_UM = 20
+export SPARE_CLOCK_PORT      = clk
 
 # Scan
 # Chains are ordered over bands of eight rows (2.16 um), and each scan
@@ -71,13 +80,11 @@ export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
 export SCAN_ENABLE_FANOUT = 24
 
 # End each chain on a flop with a synchronous reset, so that scan_out is
-# known after reset in the functional mode. The product's two chains end on
-# such flops as stitched; the 1.25 GHz grade's chain 0 ended on one that
-# reset does not clear, and scan_out[0] stayed unknown after reset in the
-# four-state run of its routed tile, so the grade names them.
-ifeq ($(GRADE),1250)
-  export SCAN_LAST = *$$_SDFF*
-endif
+# known after reset in the functional mode. Left to the stitch's order, the
+# 1.25 GHz grade's chain 0 ended on a flop that reset does not clear, and
+# scan_out[0] stayed unknown after reset in the four-state run of its
+# routed tile.
+export SCAN_LAST = *$$_SDFF*
 
 # Pins
 export IO_PLACER_H     = M4

@@ -18,8 +18,13 @@ foreach inst [$block getInsts] {
     }
 }
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set area_um [expr {$area / $dbu / $dbu}]
-set scan_um [expr {($area + $growth) / $dbu / $dbu}]
+
+# Count the spare groups, which are placed after the grid
+source $::env(FLOW_COMMON)/spares.tcl
+set spare_um [expr {[spare::group_area] * $::env(SPARE_COLUMNS) * $::env(SPARE_ROWS)}]
+set area_um [expr {$area / $dbu / $dbu + $spare_um}]
+set scan_um [expr {($area + $growth) / $dbu / $dbu + $spare_um}]
+puts [format "floorplan: spare groups %.1f um2" $spare_um]
 
 # Size the core for the target utilization of the scan netlist, or, where
 # TILE_DIE_UM fixes the die's edge, take that die with the core inset by

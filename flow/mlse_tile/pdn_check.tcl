@@ -1,4 +1,6 @@
-# Supply check after the grid
+# Spare cells and supply check after the grid
+
+source $::env(FLOW_COMMON)/place_spares.tcl
 
 source $::env(FLOW_COMMON)/checks.tcl
 require_connected_supplies

@@ -68,8 +68,18 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/regions.tcl
 
-# Power grid
+# Power grid, then the spare groups
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_COMMON)/place_spares.tcl
+
+# Spare cells
+# Groups of 11 cells and two tie cells on a 6 x 9 grid of about 40 um over
+# the core. A grid point over a tile moves to the nearest row within half a
+# pitch, into a channel or the spine, or is left out.
+export SPARE_COLUMNS = 6
+export SPARE_ROWS = 9
+export SPARE_MAX_DISTANCE_UM = 40
+export SPARE_CLOCK_PORT = clk
 
 # Scan. Flops are swapped once the outline stands, and the top's own chains
 # are stitched by location after the first global placement. The scan_en
