@@ -297,6 +297,9 @@ checks: $(REAL)/final.def $(REAL)/floorplan.def
 	echo "[checks] outline and utilization"; \
 	python3 scripts/check_outline.py --def $(BUILD)/final.def --floorplan-def $(BUILD)/floorplan.def \
 	  --lef $(PLATFORM_HOME)/lef/asap7sc7p5t_28_*_1x_220121a.lef || failed="$$failed outline"; \
+	echo "[checks] spare cells"; \
+	python3 scripts/spares.py check --floorplan-def $(BUILD)/floorplan.def --def $(BUILD)/final.def \
+	  | tee $(RECORDS)/spares.txt; [ $${PIPESTATUS[0]} = 0 ] || failed="$$failed spares"; \
 	echo "[checks] clock skew and insertion delay"; \
 	python3 scripts/clock_record.py $(REPORTS_OUT)/final_func_skew.txt $(REPORTS_OUT)/final_shift_skew.txt \
 	  | tee $(RECORDS)/clock.txt; [ $${PIPESTATUS[0]} = 0 ] || failed="$$failed clock"; \
@@ -379,6 +382,8 @@ early_synth: $(SYNTH_DIR)/synth.v
 $(REAL)/floorplan.def: $(RESULTS)/2_4_floorplan_pdn.odb
 	@$(ORFS) run RUN_SCRIPT=$(FLOW_COMMON)/write_floorplan_def.tcl RUN_LOG_NAME_STEM=2_9_floorplan_def \
 	  PLACED_OUT=$(REAL) > $(LOGS)/2_9_floorplan_def.make.log 2>&1 || (tail -20 $(LOGS)/2_9_floorplan_def.make.log; exit 1)
+
+floorplan_def: $(REAL)/floorplan.def
 
 check: $(REAL)/placed.def $(REAL)/floorplan.def
 	@lefs="$$($(ORFS) print-SC_LEF print-ADDITIONAL_LEFS | sed -n 's/^[A-Z_]*LEFS*: //p')"; \
@@ -467,3 +472,4 @@ buffer_account: $(REAL)/final.def
 	python3 scripts/buffer_account.py --netlist $(REAL)/final.v --lef $$lefs \
 	  --stage $(foreach entry,$(ACCOUNT_STAGES) x:7_post-route_ECO,"$(subst _, ,$(word 2,$(subst :, ,$(entry))))=$(ACCOUNT_DIR)/$(word 2,$(subst :, ,$(entry))).txt") \
 	  | tee $(RECORDS)/buffer_account.txt; exit $${PIPESTATUS[0]}
+

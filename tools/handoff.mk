@@ -51,7 +51,7 @@ for sdc in $(1); do \
 done
 endef
 
-.PHONY: handoff handoff_copy handoff_spef handoff_netlist handoff_constraints handoff_views handoff_check handoff_sdc_check
+.PHONY: handoff handoff_copy handoff_spef handoff_netlist handoff_constraints handoff_views handoff_spares handoff_check handoff_sdc_check
 
 # Copy the database as built by make, and fail if the build rewrote it meanwhile
 HANDOFF_FROM = $(foreach type,odb def gds v,$(BUILD)/final.$(type))
@@ -162,6 +162,13 @@ else
 	@printf '%s\t-\t%s\n' $(DESIGN_NAME).lef "written from $(DESIGN_NAME).odb (write_abstract_lef -bloat_occupied_layers)" >> $(HANDOFF_MADE)
 endif
 
+# Spare cells of the level: instance, cell, place, level and grade
+handoff_spares:
+	@python3 scripts/spares.py list --def $(HANDOFF_DIR)/$(DESIGN_NAME).def --level $(LEVEL) --grade $(GRADE) \
+	  > $(HANDOFF_DIR)/$(DESIGN_NAME)_spares.tsv
+	@printf '%s\t-\t%s\n' $(DESIGN_NAME)_spares.tsv "spare cells listed from $(DESIGN_NAME).def by scripts/spares.py" \
+	  >> $(HANDOFF_MADE)
+
 # Read each view back beside the netlist, and hold the fast corner's
 # clock-to-output under the slow one's
 handoff_check:
@@ -187,6 +194,6 @@ handoff_check:
 # All steps in this order, then the manifest of the folder. Each step can
 # also run alone on the folder that the earlier ones left.
 .NOTPARALLEL:
-handoff: handoff_copy handoff_spef handoff_netlist handoff_constraints handoff_views handoff_check
+handoff: handoff_copy handoff_spef handoff_netlist handoff_constraints handoff_views handoff_spares handoff_check
 	@$(HANDOFF_MANIFEST) write --folder $(HANDOFF_DIR) --made $(HANDOFF_MADE)
 	@echo "[handoff] $(LEVEL) done"
