@@ -37,14 +37,12 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
 # Floorplan
 export CORE_UTILIZATION      = 54
 
-# Both grades share one outline. The 1.25 GHz grade's netlist is about 2%
-# larger, so at 54% its die came out 0.6 um wider (6,199 against 6,107 um2),
-# and the top's outline, which follows from the tile's, grew with it. The
-# grade takes the product's die, 78.112 um square (54% of the product's scan
-# netlist with its spare groups), which its own fills to about 55%.
-ifeq ($(GRADE),1250)
-  export TILE_DIE_UM = 78.112
-endif
+# Both grades share one outline, so that the top's outline, which follows
+# from the tile's, is the same in both. The die is 78.62 um square: the
+# 1.25 GHz grade's netlist is about 1.5% larger than the product's, and at
+# the product's own die for 54% (78.11 um, spares counted) the grade filled
+# 55.4%. At 78.62 um the product fills about 53.9% and the grade 54.7%.
+export TILE_DIE_UM = 78.62
 export CORE_ASPECT_RATIO     = 1
 export CORE_MARGIN           = 1.08
 export MIN_ROUTING_LAYER     = M2
@@ -108,13 +106,17 @@ export CTS_ARGS         = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_
                           -max_slew 45 -max_skew 35 -sink_clustering_size 24 \
                           -sink_clustering_max_diameter 40
 
-# The 1.25 GHz grade's tree starts at a BUFx16f and aims its leaves at 40 ps.
-# With the product's settings its root BUFx12 left 62 to 63 ps of slew at SS
-# on the first-level buffers' inputs, and with the BUFx16f alone one leaf
-# buffer's input had 60.1 ps, against the constraints' 60 ps. The grade's
-# netlist is about 2% larger and fills the same die more densely.
+# The 1.25 GHz grade's tree starts at a BUFx16f, aims its leaves at 40 ps
+# and puts a buffer every 20 um on long tree wires. With the product's
+# settings its root BUFx12 left 62 to 63 ps of slew at SS on the first-level
+# buffers' inputs, and with the BUFx16f alone one leaf buffer's input had
+# 60.1 ps, against the constraints' 60 ps. With the spare flops on the tree,
+# the root drove nine first-level buffers over 55 um of wire and the far ones
+# saw 68 to 70 ps. The grade's netlist is about 1.5% larger and fills the
+# same die more densely.
 ifeq ($(GRADE),1250)
-  CTS_ARGS := $(subst -max_slew 45,-max_slew 40,$(CTS_ARGS)) -root_buf BUFx16f_ASAP7_75t_L
+  CTS_ARGS := $(subst -max_slew 45,-max_slew 40,$(CTS_ARGS)) -root_buf BUFx16f_ASAP7_75t_L \
+              -distance_between_buffers 20
 endif
 
 # Repair after the clock tree
