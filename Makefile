@@ -73,6 +73,7 @@ ci_model:
 	python3 -m unittest discover -s tests -v
 	python3 model/gen_cases.py --check
 	python3 scripts/grade_designs.py --check
+	python3 scripts/eco_designs.py --check
 	for config in signoff/*.toml; do signoff validate $$config || exit 1; done
 
 ci_function:

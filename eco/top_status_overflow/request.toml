@@ -1,0 +1,80 @@
+# STATUS bit 5 OVERFLOW, a sticky flag of ring overflow discards
+level = "mlse_top"
+rtl = ["rtl/top/mlse_register_file.sv"]
+
+# Flag register beside the other STATUS flags
+[[cell]]
+name = "overflowed"
+kind = "DFF"
+[cell.pins]
+CLK = "keep"
+D = "new:overflowed_next"
+QN = "new:overflowed_n"
+
+# Overflow event: a dropped beat together with a discard
+[[cell]]
+name = "overflow_event"
+kind = "AOI21"
+[cell.pins]
+A1 = "pin:u_writer.discard_events[0]$_SDFF_PP0_/QN"
+A2 = "pin:u_writer.discard_events[1]$_SDFF_PP0_/QN"
+B = "pin:u_writer.drop_event$_SDFF_PP0_/QN"
+Y = "new:overflow_event"
+
+# Write 1 to clear
+[[cell]]
+name = "clear_data"
+kind = "INV"
+[cell.pins]
+A = "pin:u_bridge.held_wdata[5]$_DFFE_PP_/QN"
+Y = "new:clear_data"
+
+# The STATUS write strobe (_28750_/Y) and the inverted STATUS access
+# (_29811_/Y) are synthesized nets of the release 1.2 top. Find them again
+# on any other base.
+[[cell]]
+name = "overflowed_hold"
+kind = "AOI21"
+[cell.pins]
+A1 = "pin:_28750_/Y"
+A2 = "new:clear_data"
+B = "new:overflowed_n"
+Y = "new:overflowed_hold"
+
+# Set wins over clear, and the register file reset wins over both
+[[cell]]
+name = "overflowed_idle"
+kind = "NOR2"
+[cell.pins]
+A = "new:overflow_event"
+B = "new:overflowed_hold"
+Y = "new:overflowed_idle"
+
+[[cell]]
+name = "overflowed_reset"
+kind = "NOR2"
+[cell.pins]
+A = "pin:u_reset.regs_rst_n$_DFF_P_/QN"
+B = "new:overflowed_idle"
+Y = "new:overflowed_next"
+
+# Read data bit 5 on a STATUS access
+[[cell]]
+name = "rdata5_base_n"
+kind = "INV"
+[cell.pins]
+A = "pin:u_bridge.held_rdata[5]$_SDFFE_PP0P_/D"
+Y = "new:rdata5_base_n"
+
+[[cell]]
+name = "rdata5_merge"
+kind = "OAI21"
+[cell.pins]
+A1 = "pin:_29811_/Y"
+A2 = "new:overflowed_n"
+B = "new:rdata5_base_n"
+Y = "new:rdata5_next"
+
+[[reconnect]]
+pin = "u_bridge.held_rdata[5]$_SDFFE_PP0P_/D"
+net = "new:rdata5_next"

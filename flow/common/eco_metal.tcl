@@ -1,0 +1,339 @@
+# Metal-only ECO on spare cells
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+namespace eval eco {}
+
+# Load the routed base and the request
+read_db $::env(ECO_BASE_DB)
+set block [ord::get_db_block]
+source $::env(ECO_REQUEST_TCL)
+if {$eco::level ne $::env(DESIGN_NAME)} {
+    utl::error FLW 970 "The request is for $eco::level, not $::env(DESIGN_NAME)."
+}
+
+# Keep every cell's master, place and orientation to compare at the end
+proc eco::cells {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $cells
+}
+set cells_before [eco::cells]
+
+# Return the iterm of INSTANCE/PIN, or stop
+proc eco::iterm {reference} {
+    set block [ord::get_db_block]
+    set split [string last / $reference]
+    set name [string range $reference 0 [expr {$split - 1}]]
+    set pin [string range $reference [expr {$split + 1}] end]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 971 "Instance $name is not in the base."
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        utl::error FLW 972 "Instance $name has no pin $pin."
+    }
+    return $iterm
+}
+
+# Resolve a base net reference, or return the name of a new net
+proc eco::base_net {reference} {
+    set block [ord::get_db_block]
+    lassign [split $reference :] type value
+    switch $type {
+        pin {
+            set net [[eco::iterm $value] getNet]
+        }
+        port {
+            set bterm [$block findBTerm $value]
+            if {$bterm eq "NULL"} {
+                utl::error FLW 973 "Port $value is not in the base."
+            }
+            set net [$bterm getNet]
+        }
+        clock {
+            set net [[eco::iterm $value/CLK] getNet]
+        }
+        default {
+            return ""
+        }
+    }
+    if {$net eq "NULL"} {
+        utl::error FLW 974 "Reference $reference is on no net."
+    }
+    return $net
+}
+
+# Places of the base pins on a net, as {x y} in dbu
+proc eco::net_pins {net} {
+    set places {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            lappend places [list $x $y]
+        }
+    }
+    return $places
+}
+
+# Resolve every base reference before anything is changed
+set resolved [dict create]
+foreach cell $eco::cells {
+    dict for {pin reference} [dict get $cell pins] {
+        set net [eco::base_net $reference]
+        if {$net ne ""} {
+            dict set resolved $reference $net
+        }
+    }
+}
+foreach entry $eco::reconnects {
+    lassign $entry pin reference
+    eco::iterm $pin
+    set net [eco::base_net $reference]
+    if {$net ne ""} {
+        dict set resolved $reference $net
+    }
+}
+
+# Aim each cell at the mean place of the base pins that it joins. Cells that
+# join only new nets take the mean of their neighbours' aims.
+set aims [dict create]
+foreach cell $eco::cells {
+    set points {}
+    dict for {pin reference} [dict get $cell pins] {
+        if {[dict exists $resolved $reference]} {
+            set net [dict get $resolved $reference]
+            if {[string match clock:* $reference]} {
+                lassign [[eco::iterm [lindex [split $reference :] 1]/CLK] getAvgXY] found x y
+                lappend points [list $x $y]
+            } else {
+                lappend points {*}[eco::net_pins $net]
+            }
+        }
+    }
+    foreach entry $eco::reconnects {
+        lassign $entry pin reference
+        if {$reference in [dict values [dict get $cell pins]]} {
+            lassign [[eco::iterm $pin] getAvgXY] found x y
+            lappend points [list $x $y]
+        }
+    }
+    if {[llength $points]} {
+        set sum_x 0
+        set sum_y 0
+        foreach point $points {
+            incr sum_x [lindex $point 0]
+            incr sum_y [lindex $point 1]
+        }
+        dict set aims [dict get $cell name] [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+    }
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+    foreach cell $eco::cells {
+        set name [dict get $cell name]
+        if {[dict exists $aims $name]} continue
+        set points {}
+        foreach other $eco::cells {
+            set other_name [dict get $other name]
+            if {![dict exists $aims $other_name]} continue
+            foreach reference [dict values [dict get $cell pins]] {
+                if {[string match new:* $reference] && $reference in [dict values [dict get $other pins]]} {
+                    lappend points [dict get $aims $other_name]
+                    break
+                }
+            }
+        }
+        if {[llength $points]} {
+            set sum_x 0
+            set sum_y 0
+            foreach point $points {
+                incr sum_x [lindex $point 0]
+                incr sum_y [lindex $point 1]
+            }
+            dict set aims $name [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+        }
+    }
+}
+
+# Take for each cell the nearest free spare of its kind. A spare is free
+# while its output is on no net.
+set taken [dict create]
+set mapping [dict create]
+foreach cell $eco::cells {
+    set name [dict get $cell name]
+    if {![dict exists $aims $name]} {
+        utl::error FLW 975 "Cell $name joins no base net, directly or through other cells."
+    }
+    lassign [dict get $aims $name] aim_x aim_y
+    set best ""
+    set best_distance -1
+    foreach inst [$block getInsts] {
+        set inst_name [$inst getName]
+        if {![regexp {^spare_\d+_(\w+)$} $inst_name -> suffix]} continue
+        if {$suffix ni [dict get $cell suffixes] || [dict exists $taken $inst_name]} continue
+        if {[[$inst getMaster] getName] ne [dict get $cell master]} continue
+        set output [$inst findITerm [lindex [dict get $cell outputs] 0]]
+        if {[$output getNet] ne "NULL"} continue
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $aim_x) + abs($y - $aim_y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 976 "No free spare [dict get $cell master] is left for cell $name."
+    }
+    dict set taken [$best getName] 1
+    dict set mapping $name $best
+    puts [format "meco: cell %s %s on %s at %.2f %.2f um, %.1f um from its aim" $name [dict get $cell kind] \
+        [$best getName] [$block dbuToMicrons [lindex [$best getLocation] 0]] \
+        [$block dbuToMicrons [lindex [$best getLocation] 1]] [$block dbuToMicrons $best_distance]]
+}
+
+# Set the global router up as the flow did, and follow the edits
+if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+    source $::env(FASTROUTE_TCL)
+} else {
+    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        $::env(ROUTING_LAYER_ADJUSTMENT)
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+global_route -start_incremental
+
+# Return the net of a reference, creating a new net on first use
+set touched [dict create]
+proc eco::net_of {reference spare} {
+    upvar resolved resolved touched touched
+    set block [ord::get_db_block]
+    if {[dict exists $resolved $reference]} {
+        return [dict get $resolved $reference]
+    }
+    lassign [split $reference :] type value
+    switch $type {
+        new {
+            set net [$block findNet eco_$value]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block eco_$value]
+                $net setSigType SIGNAL
+            }
+            return $net
+        }
+        tie {
+            regexp {^(spare_\d+)_} [$spare getName] -> group
+            set net [$block findNet [expr {$value ? "${group}_high" : "${group}_low"}]]
+            if {$net eq "NULL"} {
+                utl::error FLW 977 "Spare group $group has no tie net."
+            }
+            return $net
+        }
+    }
+    utl::error FLW 978 "Reference $reference cannot be resolved."
+}
+
+# Move a pin to a net, and mark both nets for routing
+proc eco::move {iterm net} {
+    upvar touched touched
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        if {$old eq $net} return
+        dict set touched [$old getName] 1
+        $old setDoNotTouch 0
+        $iterm disconnect
+    }
+    $net setDoNotTouch 0
+    $iterm connect $net
+    dict set touched [$net getName] 1
+}
+
+# Wire the spares and move the reconnected pins
+foreach cell $eco::cells {
+    set spare [dict get $mapping [dict get $cell name]]
+    $spare setDoNotTouch 0
+    dict for {pin reference} [dict get $cell pins] {
+        if {$reference in {open keep}} continue
+        eco::move [$spare findITerm $pin] [eco::net_of $reference $spare]
+    }
+}
+foreach entry $eco::reconnects {
+    lassign $entry pin reference
+    set iterm [eco::iterm $pin]
+    eco::move $iterm [eco::net_of $reference ""]
+}
+
+# Keep the spares and the tie nets out of reach of later repair
+foreach cell $eco::cells {
+    [dict get $mapping [dict get $cell name]] setDoNotTouch 1
+}
+foreach net [$block getNets] {
+    if {[regexp {^spare_\d+_(low|high)$} [$net getName]]} {
+        $net setDoNotTouch 1
+    }
+}
+
+# Record the distance from each spare pin to the driver of its input net,
+# or to the farthest load of its output net
+foreach cell $eco::cells {
+    set spare [dict get $mapping [dict get $cell name]]
+    foreach iterm [$spare getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [string match spare_* [$net getName]]} continue
+        lassign [$iterm getAvgXY] found x y
+        set farthest 0
+        set far_name ""
+        foreach other [$net getITerms] {
+            if {[$other getInst] eq $spare} continue
+            if {[$iterm isInputSignal] != [$other isOutputSignal]} continue
+            lassign [$other getAvgXY] found px py
+            set distance [expr {abs($px - $x) + abs($py - $y)}]
+            if {$distance >= $farthest} {
+                set farthest $distance
+                set far_name [[$other getInst] getName]/[[$other getMTerm] getName]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            set far_name "port [$bterm getName]"
+        }
+        puts [format "meco: distance %s %s/%s net %s to %s %.1f um" [dict get $cell name] [$spare getName] \
+            [[$iterm getMTerm] getName] [$net getName] $far_name [$block dbuToMicrons [expr {int($farthest)}]]]
+    }
+}
+
+# Reroute the nets whose pins changed
+foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "meco: nets_rerouted [dict size $touched] [lsort [dict keys $touched]]"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/meco_drc.rpt -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/meco_antennas.log
+global_connect
+
+# Stop if any cell was added, removed, resized, moved or turned
+set cells_after [eco::cells]
+set changed 0
+dict for {name state} $cells_after {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+        puts "meco: cell $name changed"
+        incr changed
+    }
+}
+foreach name [dict keys $cells_before] {
+    if {![dict exists $cells_after $name]} {
+        puts "meco: cell $name removed"
+        incr changed
+    }
+}
+if {$changed} {
+    utl::error FLW 979 "$changed cells changed in a metal-only ECO."
+}
+puts "meco: cells unchanged [dict size $cells_after]"
+
+write_db $::env(ECO_OUT_DB)
+puts "meco: wrote $::env(ECO_OUT_DB)"

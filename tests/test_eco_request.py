@@ -1,0 +1,130 @@
+# Tests of the ECO request reader and of the ECO design files
+
+import os
+import shutil
+import subprocess
+import sys
+import tempfile
+import unittest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+READER = os.path.join(ROOT, "scripts", "eco_request.py")
+DESIGNS = os.path.join(ROOT, "scripts", "eco_designs.py")
+
+REQUEST = """level = "mlse_tile"
+rtl = ["rtl/tile/mlse_feed.sv"]
+
+[[cell]]
+name = "flag"
+kind = "DFF"
+[cell.pins]
+CLK = "keep"
+D = "new:flag_next"
+QN = "new:flag_n"
+
+[[cell]]
+name = "merge"
+kind = "NAND2"
+[cell.pins]
+A = "pin:u_feed.port_valid$_SDFF_PP0_/D"
+B = "new:flag_n"
+Y = "new:flag_next"
+
+[[reconnect]]
+pin = "u_feed.port_start$_DFF_P_/D"
+net = "new:flag_n"
+"""
+
+
+class EcoRequest(unittest.TestCase):
+    def setUp(self):
+        self.root = tempfile.mkdtemp()
+        self.addCleanup(shutil.rmtree, self.root)
+        os.makedirs(os.path.join(self.root, "rtl", "tile"))
+        with open(os.path.join(self.root, "rtl", "tile", "mlse_feed.sv"), "w") as out:
+            out.write("// Feed port\n")
+
+    def read(self, text, *extra):
+        path = os.path.join(self.root, "request.toml")
+        with open(path, "w") as out:
+            out.write(text)
+        return subprocess.run([sys.executable, READER, path, *extra], capture_output=True, text=True)
+
+    def test_good_request_writes_tcl(self):
+        tcl = os.path.join(self.root, "request.tcl")
+        result = self.read(REQUEST, "--tcl", tcl, "--level", "mlse_tile")
+        self.assertEqual(result.returncode, 0, result.stderr)
+        with open(tcl) as handle:
+            text = handle.read()
+        self.assertIn("master DFFHQNx1_ASAP7_75t_R", text)
+        self.assertIn("{u_feed.port_start$_DFF_P_/D}", text)
+
+    def test_changed_files_are_listed(self):
+        result = self.read(REQUEST, "--rtl")
+        self.assertEqual(result.stdout.split(), ["rtl/tile/mlse_feed.sv"])
+
+    def test_other_level_fails(self):
+        result = self.read(REQUEST, "--level", "mlse_top")
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("not mlse_top", result.stderr)
+
+    def test_missing_pin_fails(self):
+        result = self.read(REQUEST.replace('B = "new:flag_n"\n', ""))
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("are not those of NAND2", result.stderr)
+
+    def test_unknown_kind_fails(self):
+        result = self.read(REQUEST.replace('kind = "NAND2"', 'kind = "MUX2"'))
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("not a spare kind", result.stderr)
+
+    def test_undriven_new_net_fails(self):
+        result = self.read(REQUEST.replace('net = "new:flag_n"', 'net = "new:other"'))
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("driven by no cell", result.stderr)
+
+    def test_two_drivers_fail(self):
+        result = self.read(REQUEST.replace('Y = "new:flag_next"', 'Y = "new:flag_n"'))
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("two drivers", result.stderr)
+
+    def test_open_input_fails(self):
+        result = self.read(REQUEST.replace('D = "new:flag_next"', 'D = "open"'))
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("left open", result.stderr)
+
+    def test_missing_rtl_fails(self):
+        result = self.read(REQUEST.replace("mlse_feed.sv", "mlse_output.sv"))
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("is not in", result.stderr)
+
+    def test_unreadable_file_fails(self):
+        result = self.read("level = \n")
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("FAIL", result.stderr)
+
+
+class EcoDesigns(unittest.TestCase):
+    def test_committed_files_match(self):
+        result = subprocess.run([sys.executable, DESIGNS, "--check"], capture_output=True, text=True)
+        self.assertEqual(result.returncode, 0, result.stdout)
+
+    def test_stale_file_fails(self):
+        root = tempfile.mkdtemp()
+        self.addCleanup(shutil.rmtree, root)
+        for name in ("design.json", "designs", "signoff", "eco"):
+            source = os.path.join(ROOT, name)
+            if os.path.isdir(source):
+                shutil.copytree(source, os.path.join(root, name))
+            else:
+                shutil.copy(source, os.path.join(root, name))
+        stale = os.path.join(root, "signoff", "eco_tile_wait_for_start.toml")
+        with open(stale, "a") as out:
+            out.write("# edited by hand\n")
+        result = subprocess.run([sys.executable, DESIGNS, "--check", "--root", root], capture_output=True, text=True)
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("eco_tile_wait_for_start.toml differs", result.stdout)
+
+
+if __name__ == "__main__":
+    unittest.main()
