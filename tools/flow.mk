@@ -473,3 +473,118 @@ buffer_account: $(REAL)/final.def
 	  --stage $(foreach entry,$(ACCOUNT_STAGES) x:7_post-route_ECO,"$(subst _, ,$(word 2,$(subst :, ,$(entry))))=$(ACCOUNT_DIR)/$(word 2,$(subst :, ,$(entry))).txt") \
 	  | tee $(RECORDS)/buffer_account.txt; exit $${PIPESTATUS[0]}
 
+
+# Metal-only ECO on the routed level
+# ECO names a request in eco/. The routed database of the product build is
+# the base, taken as it stands and never rebuilt here: the request's cells are mapped onto its free spares and wired,
+# the touched nets rerouted, and the result becomes 6_1_fill.odb of the flow
+# variant meco_ECO, which gets the stock final report and GDS. Nothing is
+# placed, moved or resized. The flow's own checks and the proof of the
+# ECO'd netlist against the changed RTL follow, and meco_signoff signs the
+# ECO'd layout off with its own output folder.
+ECO ?=
+MECO_VARIANT = meco_$(ECO)
+MECO_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(MECO_VARIANT)
+MECO_LOGS = $(ORFS_WORK)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(MECO_VARIANT)
+MECO_DIR = $(REAL)/eco/$(ECO)
+MECO_ORFS = $(ORFS) FLOW_VARIANT=$(MECO_VARIANT)
+MECO_REQUEST = eco/$(ECO)/request.toml
+MECO_SIGNOFF_GROUPS ?= logic,timing,layout,decks,lock,levels,goals
+MECO_STEPS = meco_layout meco_checks meco_synth meco_equiv meco_record
+
+.PHONY: meco meco_request $(MECO_STEPS) meco_signoff
+meco:
+	@for step in $(MECO_STEPS); do \
+	  $(MAKE) --no-print-directory -f tools/flow.mk LEVEL=$(LEVEL) ECO=$(ECO) $$step || exit 1; \
+	done
+
+meco_request:
+	@[ -n "$(ECO)" ] && [ -f $(MECO_REQUEST) ] || { echo "[meco] ECO must name a request in eco/"; exit 1; }
+	@[ "$(GRADE)" = 1125 ] || { echo "[meco] the ECO runs on the product's base (GRADE=1125)"; exit 1; }
+	@python3 scripts/eco_request.py $(MECO_REQUEST) --level $(LEVEL)
+
+meco_layout: meco_request
+	@[ -f $(REAL)/final.odb ] && [ -f $(REAL)/final.gds ] || { echo "[meco] no routed base in $(BUILD)"; exit 1; }
+	@echo "[meco] $(LEVEL) ECO $(ECO) on $(BUILD)/final.odb"
+	@rm -rf $(MECO_RESULTS) $(MECO_LOGS) $(MECO_DIR) && mkdir -p $(MECO_RESULTS) $(MECO_LOGS) $(MECO_DIR)/reports
+	@python3 scripts/eco_request.py $(MECO_REQUEST) --level $(LEVEL) --tcl $(MECO_DIR)/request.tcl
+	@start=$$(date +%s); \
+	ECO_BASE_DB=$(REAL)/final.odb ECO_REQUEST_TCL=$(MECO_DIR)/request.tcl ECO_OUT_DB=$(MECO_RESULTS)/6_1_fill.odb \
+	  $(MECO_ORFS) run RUN_SCRIPT=$(FLOW_COMMON)/eco_metal.tcl RUN_LOG_NAME_STEM=meco \
+	  > $(MECO_LOGS)/meco.make.log 2>&1 || { tail -30 $(MECO_LOGS)/meco.make.log; exit 1; }; \
+	grep "^meco:" $(MECO_LOGS)/meco.log | cut -c1-300; \
+	grep -h "Number of violations =" $(MECO_LOGS)/meco.log | tail -1; \
+	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc $(MECO_RESULTS)/; \
+	echo "[meco] $(LEVEL) final report and GDS"; \
+	$(MECO_ORFS) do-6_report > $(MECO_LOGS)/6_report.make.log 2>&1 || { tail -40 $(MECO_LOGS)/6_report.make.log; exit 1; }; \
+	$(MECO_ORFS) do-gds > $(MECO_LOGS)/6_gds.make.log 2>&1 || { tail -40 $(MECO_LOGS)/6_gds.make.log; exit 1; }; \
+	klayout -zz -rd gds=$(MECO_RESULTS)/6_final.gds -r $(FLOW_COMMON)/gds_pins.py || exit 1; \
+	for type in def gds v spef odb; do cp $(MECO_RESULTS)/6_final.$$type $(MECO_DIR)/final.$$type || exit 1; done; \
+	echo "run_time_s $$(( $$(date +%s) - start ))" > $(MECO_DIR)/run_time.txt
+	@for mode in func shift; do \
+	  sdc=constraints/$(LEVEL).sdc; [ $$mode = shift ] && sdc=constraints/$(LEVEL)_shift.sdc; \
+	  SIGNOFF_MODE=$$mode REPORT_STAGE=meco REPORT_DB=../$(MECO_VARIANT)/6_final.odb REPORT_SDC=$$sdc \
+	  REPORT_WIRES=spef REPORT_SPEF=$(MECO_RESULTS)/6_final.spef REPORT_OUT=$(MECO_DIR)/reports \
+	    $(ORFS) run RUN_SCRIPT=$(FLOW_COMMON)/stage_report.tcl RUN_LOG_NAME_STEM=meco_report_$$mode \
+	    > $(LOGS)/meco_report_$$mode.make.log 2>&1 || { tail -30 $(LOGS)/meco_report_$$mode.make.log; exit 1; }; \
+	  grep "^report:" $(LOGS)/meco_report_$$mode.log; \
+	done
+
+# Own checks of the ECO'd level: base layers and cells equal to the base's
+meco_checks:
+	@failed=""; \
+	echo "[meco checks] base layers of the GDS"; \
+	$(PYTHON_EXE) scripts/eco_base_layers.py --base $(REAL)/final.gds --eco $(MECO_DIR)/final.gds \
+	  > $(MECO_DIR)/base_layers.txt; [ $$? = 0 ] || failed="$$failed base_layers"; \
+	grep "PASS\|FAIL\|differs" $(MECO_DIR)/base_layers.txt; \
+	echo "[meco checks] cells and places"; \
+	python3 scripts/eco_instances.py --base $(REAL)/final.def --eco $(MECO_DIR)/final.def \
+	  > $(MECO_DIR)/instances.txt; [ $$? = 0 ] || failed="$$failed instances"; \
+	grep "PASS\|FAIL\|instances:.*base instances" $(MECO_DIR)/instances.txt; \
+	if [ -n "$$failed" ]; then echo "[meco checks] FAIL:$$failed"; exit 1; fi; \
+	echo "[meco checks] all passed"
+
+# Synthesis of the changed RTL, which sign-off's equivalence of the ECO'd
+# layout compares against
+MECO_CHANGED = $(shell python3 scripts/eco_request.py $(MECO_REQUEST) --rtl)
+MECO_VERILOG = $(foreach file,$(VERILOG_FILES),$(if $(filter $(patsubst $(PROJECT_ROOT)/%,%,$(file)),$(MECO_CHANGED)),$(PROJECT_ROOT)/eco/$(ECO)/$(patsubst $(PROJECT_ROOT)/%,%,$(file)),$(file)))
+meco_synth: meco_request
+	@echo "[meco] $(LEVEL) synthesis of the changed RTL of $(ECO)"
+	@rm -rf $(MECO_DIR)/synth && mkdir -p $(MECO_DIR)/synth
+	@libs="$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')"; \
+	VERILOG_FILES="$(MECO_VERILOG)" SYNTH_LIBS="$$libs" SYNTH_OUT=$(MECO_DIR)/synth SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	  $(GATESYN) tools/synth.tcl > $(MECO_DIR)/synth/synth.log 2>&1 || (tail -30 $(MECO_DIR)/synth/synth.log; exit 1)
+	@cp $(MECO_DIR)/synth/synth.v $(MECO_DIR)/synth.v
+	@echo "[meco] wrote $(MECO_DIR)/synth.v with $(words $(MECO_CHANGED)) changed files"
+
+# Proof of the ECO'd netlist against the changed RTL
+meco_equiv: meco_request
+	@$(MAKE) --no-print-directory -f tools/eco.mk ECO=$(ECO) PROVE_NETLIST=$(MECO_DIR)/final.v \
+	  EQ_OUT=$(MECO_DIR)/equiv eco_prove
+
+# Run record of the ECO: spares, distances, rerouted nets, timing before and
+# after, and the results of the checks and the proof
+meco_record:
+	@{ echo "request $(ECO) on $(LEVEL), base $(BUILD)/final.odb"; \
+	  echo "base_def_sha256 $$(sha256sum < $(REAL)/final.def | cut -c1-16)"; \
+	  echo "eco_def_sha256 $$(sha256sum < $(MECO_DIR)/final.def | cut -c1-16)"; \
+	  grep "^meco: cell \|^meco: distance\|^meco: cells unchanged" $(MECO_LOGS)/meco.log; \
+	  grep "^meco: nets_rerouted" $(MECO_LOGS)/meco.log | cut -d' ' -f1-3; \
+	  echo "router_violations $$(grep -h 'Number of violations =' $(MECO_LOGS)/meco.log | tail -1 | awk '{print $$NF + 0}')"; \
+	  echo "mode setup_before_ps setup_after_ps hold_before_ps hold_after_ps"; \
+	  for mode in func shift; do \
+	    before=$(REPORTS_OUT)/final_$${mode}_timing.txt; after=$(MECO_DIR)/reports/meco_$${mode}_timing.txt; \
+	    echo "$$mode $$(awk '$$1 == "setup_wns_ps" {print $$2}' $$before) $$(awk '$$1 == "setup_wns_ps" {print $$2}' $$after)" \
+	      "$$(awk '$$1 == "hold_wns_ps" {print $$2}' $$before) $$(awk '$$1 == "hold_wns_ps" {print $$2}' $$after)"; \
+	  done; \
+	  grep -h "eco base layers: PASS\|eco base layers: FAIL" $(MECO_DIR)/base_layers.txt; \
+	  grep -h "eco instances: PASS\|eco instances: FAIL\|nets with other connections" $(MECO_DIR)/instances.txt; \
+	  cat $(MECO_DIR)/equiv/eqcheck.txt; \
+	  cat $(MECO_DIR)/run_time.txt; } > $(MECO_DIR)/record.txt
+	@cat $(MECO_DIR)/record.txt
+
+# Sign-off of the ECO'd layout in its own folder. The request changes the
+# function, so the bench and the groups that run it are left out.
+meco_signoff: meco_request
+	signoff run signoff/eco_$(ECO).toml --only $(MECO_SIGNOFF_GROUPS) -j $(NUM_CORES) \
+	  --out build/signoff/eco_$(ECO) $(SIGNOFF_ARGS)
