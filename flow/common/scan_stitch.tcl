@@ -8,7 +8,9 @@ set clocks [expr {[info exists ::env(SCAN_CHAIN_CLOCKS)] ? $::env(SCAN_CHAIN_CLO
 set ::avoid_last [expr {[info exists ::env(SCAN_NOT_LAST)] ? $::env(SCAN_NOT_LAST) : ""}]
 set ::want_last [expr {[info exists ::env(SCAN_LAST)] ? $::env(SCAN_LAST) : ""}]
 
-# Tell whether a flop may not end a chain
+# Tell whether a flop may not end a chain. SCAN_LAST names the flops that
+# may, such as the reset distribution registers, whose outputs are known
+# once reset has been held for a few cycles.
 proc bad_last {name} {
     if {$::avoid_last ne "" && [string match $::avoid_last $name]} { return 1 }
     if {$::want_last ne "" && ![string match $::want_last $name]} { return 1 }
@@ -43,30 +45,72 @@ foreach inst [$block getInsts] {
 }
 
 foreach port [lsort -unique $clocks] {
-    # Order the flops in a snake over horizontal bands, so that neighbours follow each other
-    set ordered [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 [dict get $domains $port]]]]
+    # Order the flops in a snake over horizontal bands, so that neighbours
+    # follow each other, and hold back the flops that may end a chain
+    set ordered {}
+    set enders {}
+    foreach member [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 [dict get $domains $port]]]] {
+        if {[bad_last [lindex $member 2]]} {
+            lappend ordered $member
+        } else {
+            lappend enders $member
+        }
+    }
     set chains {}
     foreach index $indices clock $clocks {
         if {$clock eq $port} { lappend chains $index }
     }
+    if {[llength $enders] < [llength $chains]} {
+        utl::error FLW 922 "$port has [llength $enders] flops that may end a chain, for [llength $chains] chains"
+    }
 
-    # Cut the order into balanced chains of adjacent regions
+    # Cut the order into balanced chains of adjacent regions, and end each
+    # on the nearest flop that may end one. The rest of those flops join the
+    # chain whose end is nearest, ahead of its last flop.
     set base [expr {[llength $ordered] / [llength $chains]}]
     set extra [expr {[llength $ordered] % [llength $chains]}]
     set first 0
+    set cut [dict create]
     foreach chain $chains {
         set length [expr {$base + ([lsearch $chains $chain] < $extra ? 1 : 0)}]
-        set members [lrange $ordered $first [expr {$first + $length - 1}]]
+        dict set cut $chain [lrange $ordered $first [expr {$first + $length - 1}]]
         incr first $length
+    }
+    foreach chain $chains {
+        set tail [lindex [dict get $cut $chain] end 3]
+        lassign [$tail getLocation] tail_x tail_y
+        set best -1
+        set best_distance 0
+        foreach member $enders {
+            lassign [[lindex $member 3] getLocation] x y
+            set distance [expr {abs($x - $tail_x) + abs($y - $tail_y)}]
+            if {$best < 0 || $distance < $best_distance} {
+                set best [lsearch -exact $enders $member]
+                set best_distance $distance
+            }
+        }
+        dict lappend cut $chain [lindex $enders $best]
+        set enders [lreplace $enders $best $best]
+    }
+    foreach member $enders {
+        lassign [[lindex $member 3] getLocation] x y
+        set nearest ""
+        set nearest_distance 0
+        foreach chain $chains {
+            lassign [[lindex [dict get $cut $chain] end 3] getLocation] end_x end_y
+            set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest $chain
+                set nearest_distance $distance
+            }
+        }
+        dict set cut $nearest [linsert [dict get $cut $nearest] end-1 $member]
+    }
 
-        # Keep a synchronizer's first stage from ending the chain, and end it
-        # on a flop with a reset where asked, so scan_out is known after reset
-        for {set turn 0} {$turn < $length && [bad_last [lindex $members end 2]]} {incr turn} {
-            set members [linsert [lrange $members 0 end-1] 0 [lindex $members end]]
-        }
-        if {[bad_last [lindex $members end 2]]} {
-            utl::error FLW 922 "chain $chain has no flop that may end it"
-        }
+    foreach chain $chains {
+        set members [dict get $cut $chain]
+        set length [llength $members]
+        puts "scan: chain $chain ends on [lindex $members end 2]"
 
         # Feed the first flop from the scan input port
         set previous [[$block findBTerm "$::env(SCAN_IN_PORT)\[$chain\]"] getNet]

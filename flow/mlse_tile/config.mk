@@ -77,12 +77,13 @@ export SCAN_BAND_UM       = 2.16
 export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
 export SCAN_ENABLE_FANOUT = 24
 
-# End each chain on a flop with a synchronous reset, so that scan_out is
-# known after reset in the functional mode. Left to the stitch's order, the
+# End each chain on a register of the reset distribution, so that scan_out
+# is known once reset has been held. Left to the stitch's order, the
 # 1.25 GHz grade's chain 0 ended on a flop that reset does not clear, and
-# scan_out[0] stayed unknown after reset in the four-state run of its
-# routed tile.
-export SCAN_LAST = *$$_SDFF*
+# scan_out[0] stayed unknown after reset in the four-state run of its routed
+# tile. A flop with a synchronous clear is not enough, because the clear
+# need not be the reset.
+export SCAN_LAST = u_reset.*
 
 # Pins
 export IO_PLACER_H     = M4

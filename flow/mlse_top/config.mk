@@ -95,10 +95,13 @@ export SCAN_CHAIN_INDICES = 16 17 18 19 20
 export SCAN_CHAIN_CLOCKS = clk clk clk clk reg_clk
 export SCAN_NOT_LAST = *sync.meta*
 
-# End each chain on a flop with a synchronous reset, so that scan_out is known
-# after reset in the functional mode (a flop loaded from an SRAM or a held
-# request register stays unknown until first written)
-export SCAN_LAST = *$$_SDFF*
+# End each chain on a register of the reset distribution, so that scan_out
+# is known once reset has been held (a flop loaded from an SRAM or a held
+# request register stays unknown until first written). A flop with a
+# synchronous clear is not enough: the 1.25 GHz grade's chain 16 ended on
+# u_output.tag_out[6], whose clear is not the reset, and scan_out[16] stayed
+# unknown after reset.
+export SCAN_LAST = u_reset.*
 export SCAN_BAND_UM = 2.16
 export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
 export SCAN_ENABLE_FANOUT = 24
