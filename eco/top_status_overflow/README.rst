@@ -9,17 +9,21 @@ host that tunes its input rate in the lab needs to know which, so this is the
 kind of register change asked for after tape-out. It is a rehearsal of the
 metal-only flow: the released RTL and documents stay as they are.
 
-It takes a spare DFF and seven gates of two neighbouring groups: two AOI21,
-two NOR2, two INV and an OAI21. The event is the input writer's registered
-``drop_event`` with either ``discard_events`` bit, since a restart drops no
-beat in the cycle of its discard. The flag joins the read data at the D pin of
-``u_bridge.held_rdata[5]``, which moves to the new net and has 209 ps of setup
-slack at SS. Two nets come from synthesized cells and hold for release 1.1's
-top alone: ``_29020_/Y`` (STATUS write strobe) and ``_29324_/Y`` (STATUS
-access, inverted). They were found by evaluating every net fed by the
-bridge's held address, write and access registers over all their values.
+It takes a spare DFF and seven gates: two AOI21, two NOR2, two INV and an
+OAI21. The event is the input writer's registered ``drop_event`` with either
+``discard_events`` bit, since a restart drops no beat in the cycle of its
+discard. The flag joins the read data at the D pin of
+``u_bridge.held_rdata[5]``, which moves to the new net. No register pin
+carries the STATUS write strobe or the inverted STATUS access, so the request
+takes them from two synthesized cells, ``_30092_/Y`` and ``_29498_/Y``, which
+hold for the release 1.2 top alone. They were found by evaluating every net
+fed by the bridge's held address and write registers, its request synchronizer
+and acknowledge level, and the two resets that gate the access, over all their
+values. Each is the only net with its function.
 
-On release 1.1's routed top, ``make -f tools/eco.mk ECO=top_status_overflow
-BASE_NETLIST=BUILD/mlse_top/final.v EQ_OUT=DIR eco_dryrun`` proves the patch
-in 15 s, and in 19 s with the cells on spare instances. With the A2 and B
-pins of ``rdata5_merge`` swapped, the proof fails.
+On the release 1.2 base, ``make top_meco ECO=top_status_overflow`` maps the
+cells onto spares of five groups, reroutes 21 nets and proves the ECO'd
+netlist equal to this RTL. Before any layout, ``make -f tools/eco.mk
+ECO=top_status_overflow BASE_NETLIST=BUILD/mlse_top/final.v EQ_OUT=DIR
+eco_dryrun`` proves the change on the base netlist with new cells. With the
+A2 and B pins of ``rdata5_merge`` swapped, the proof fails.

@@ -29,14 +29,14 @@ kind = "INV"
 A = "pin:u_bridge.held_wdata[5]$_DFFE_PP_/QN"
 Y = "new:clear_data"
 
-# The STATUS write strobe (_28750_/Y) and the inverted STATUS access
-# (_29811_/Y) are synthesized nets of the release 1.2 top. Find them again
+# The STATUS write strobe (_30092_/Y) and the inverted STATUS access
+# (_29498_/Y) are synthesized nets of the release 1.2 top. Find them again
 # on any other base.
 [[cell]]
 name = "overflowed_hold"
 kind = "AOI21"
 [cell.pins]
-A1 = "pin:_28750_/Y"
+A1 = "pin:_30092_/Y"
 A2 = "new:clear_data"
 B = "new:overflowed_n"
 Y = "new:overflowed_hold"
@@ -70,7 +70,7 @@ Y = "new:rdata5_base_n"
 name = "rdata5_merge"
 kind = "OAI21"
 [cell.pins]
-A1 = "pin:_29811_/Y"
+A1 = "pin:_29498_/Y"
 A2 = "new:overflowed_n"
 B = "new:rdata5_base_n"
 Y = "new:rdata5_next"

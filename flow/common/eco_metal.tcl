@@ -67,18 +67,6 @@ proc eco::base_net {reference} {
     return $net
 }
 
-# Places of the base pins on a net, as {x y} in dbu
-proc eco::net_pins {net} {
-    set places {}
-    foreach iterm [$net getITerms] {
-        lassign [$iterm getAvgXY] found x y
-        if {$found} {
-            lappend places [list $x $y]
-        }
-    }
-    return $places
-}
-
 # Resolve every base reference before anything is changed
 set resolved [dict create]
 foreach cell $eco::cells {
@@ -98,100 +86,150 @@ foreach entry $eco::reconnects {
     }
 }
 
-# Aim each cell at the mean place of the base pins that it joins. Cells that
-# join only new nets take the mean of their neighbours' aims.
-set aims [dict create]
+# Base places that each cell joins: the pin that a reference names (for a
+# clock, the register's clock pin; for a port, its pins), and the base pins
+# that move onto the cell's output nets
+proc eco::place_of {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [list $x $y]
+}
+set anchors [dict create]
 foreach cell $eco::cells {
     set points {}
     dict for {pin reference} [dict get $cell pins] {
-        if {[dict exists $resolved $reference]} {
-            set net [dict get $resolved $reference]
-            if {[string match clock:* $reference]} {
-                lassign [[eco::iterm [lindex [split $reference :] 1]/CLK] getAvgXY] found x y
-                lappend points [list $x $y]
-            } else {
-                lappend points {*}[eco::net_pins $net]
+        lassign [split $reference :] type value
+        switch $type {
+            pin { lappend points [eco::place_of [eco::iterm $value]] }
+            clock { lappend points [eco::place_of [eco::iterm $value/CLK]] }
+            port {
+                foreach bpin [[$block findBTerm $value] getBPins] {
+                    set box [lindex [$bpin getBoxes] 0]
+                    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+                }
             }
         }
     }
     foreach entry $eco::reconnects {
         lassign $entry pin reference
         if {$reference in [dict values [dict get $cell pins]]} {
-            lassign [[eco::iterm $pin] getAvgXY] found x y
-            lappend points [list $x $y]
+            lappend points [eco::place_of [eco::iterm $pin]]
         }
     }
-    if {[llength $points]} {
-        set sum_x 0
-        set sum_y 0
-        foreach point $points {
-            incr sum_x [lindex $point 0]
-            incr sum_y [lindex $point 1]
-        }
-        dict set aims [dict get $cell name] [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
-    }
+    dict set anchors [dict get $cell name] $points
 }
-for {set pass 0} {$pass < 3} {incr pass} {
-    foreach cell $eco::cells {
-        set name [dict get $cell name]
-        if {[dict exists $aims $name]} continue
-        set points {}
-        foreach other $eco::cells {
-            set other_name [dict get $other name]
-            if {![dict exists $aims $other_name]} continue
-            foreach reference [dict values [dict get $cell pins]] {
-                if {[string match new:* $reference] && $reference in [dict values [dict get $other pins]]} {
-                    lappend points [dict get $aims $other_name]
-                    break
-                }
+
+# Cells that share a new net
+set neighbours [dict create]
+foreach cell $eco::cells {
+    set name [dict get $cell name]
+    dict set neighbours $name {}
+    foreach other $eco::cells {
+        set other_name [dict get $other name]
+        if {$other_name eq $name} continue
+        foreach reference [dict values [dict get $cell pins]] {
+            if {[string match new:* $reference] && $reference in [dict values [dict get $other pins]]} {
+                dict lappend neighbours $name $other_name
+                break
             }
-        }
-        if {[llength $points]} {
-            set sum_x 0
-            set sum_y 0
-            foreach point $points {
-                incr sum_x [lindex $point 0]
-                incr sum_y [lindex $point 1]
-            }
-            dict set aims $name [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
         }
     }
 }
 
-# Take for each cell the nearest free spare of its kind. A spare is free
-# while its output is on no net.
-set taken [dict create]
-set mapping [dict create]
-foreach cell $eco::cells {
-    set name [dict get $cell name]
-    if {![dict exists $aims $name]} {
-        utl::error FLW 975 "Cell $name joins no base net, directly or through other cells."
+# Free spares of each cell's kind, with their places. A spare is free while
+# its output is on no net.
+set free [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_\d+_(\w+)$} [$inst getName] -> suffix]} continue
+    foreach cell $eco::cells {
+        if {$suffix ni [dict get $cell suffixes] || [[$inst getMaster] getName] ne [dict get $cell master]} continue
+        if {[[$inst findITerm [lindex [dict get $cell outputs] 0]] getNet] ne "NULL"} continue
+        dict set free [$inst getName] $inst
     }
-    lassign [dict get $aims $name] aim_x aim_y
-    set best ""
-    set best_distance -1
-    foreach inst [$block getInsts] {
-        set inst_name [$inst getName]
-        if {![regexp {^spare_\d+_(\w+)$} $inst_name -> suffix]} continue
-        if {$suffix ni [dict get $cell suffixes] || [dict exists $taken $inst_name]} continue
-        if {[[$inst getMaster] getName] ne [dict get $cell master]} continue
-        set output [$inst findITerm [lindex [dict get $cell outputs] 0]]
-        if {[$output getNet] ne "NULL"} continue
-        lassign [$inst getLocation] x y
-        set distance [expr {abs($x - $aim_x) + abs($y - $aim_y)}]
-        if {$best_distance < 0 || $distance < $best_distance} {
-            set best $inst
-            set best_distance $distance
+}
+
+# Map each cell onto the nearest free spare of its kind to the mean place of
+# what it joins: its base places and its neighbours' spares. The first pass
+# knows only the base places; each later pass moves every cell to the spare
+# nearest its new aim, so that cells wired to each other come together. A
+# base place counts three times a neighbour, because a tap on a base net
+# loads a path that was timed without it, and a long tap slows that path.
+proc eco::mean {points} {
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+set mapping [dict create]
+for {set pass 0} {$pass < 6} {incr pass} {
+    set aims [dict create]
+    foreach cell $eco::cells {
+        set name [dict get $cell name]
+        set base [dict get $anchors $name]
+        set points [concat $base $base $base]
+        foreach other [dict get $neighbours $name] {
+            if {[dict exists $mapping $other]} {
+                lappend points [[dict get $mapping $other] getLocation]
+            }
+        }
+        if {[llength $points]} {
+            dict set aims $name [eco::mean $points]
         }
     }
-    if {$best eq ""} {
-        utl::error FLW 976 "No free spare [dict get $cell master] is left for cell $name."
+    foreach cell $eco::cells {
+        set name [dict get $cell name]
+        if {[dict exists $aims $name]} continue
+        set points {}
+        foreach other [dict get $neighbours $name] {
+            if {[dict exists $aims $other]} { lappend points [dict get $aims $other] }
+        }
+        if {[llength $points] == 0} {
+            utl::error FLW 975 "Cell $name joins no base net, directly or through other cells."
+        }
+        dict set aims $name [eco::mean $points]
     }
-    dict set taken [$best getName] 1
-    dict set mapping $name $best
+    set previous $mapping
+    set mapping [dict create]
+    set taken [dict create]
+    foreach cell $eco::cells {
+        set name [dict get $cell name]
+        lassign [dict get $aims $name] aim_x aim_y
+        set best ""
+        set best_distance -1
+        dict for {spare_name inst} $free {
+            if {[dict exists $taken $spare_name]} continue
+            if {[[$inst getMaster] getName] ne [dict get $cell master]} continue
+            regexp {^spare_\d+_(\w+)$} $spare_name -> suffix
+            if {$suffix ni [dict get $cell suffixes]} continue
+            lassign [$inst getLocation] x y
+            set distance [expr {abs($x - $aim_x) + abs($y - $aim_y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $inst
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            utl::error FLW 976 "No free spare [dict get $cell master] is left for cell $name."
+        }
+        dict set taken [$best getName] 1
+        dict set mapping $name $best
+        dict set distances $name $best_distance
+    }
+    set same 1
+    dict for {name inst} $mapping {
+        if {![dict exists $previous $name] || [dict get $previous $name] ne $inst} { set same 0 }
+    }
+    puts "meco: mapping pass $pass[expr {$same ? ", unchanged" : ""}]"
+    if {$same} break
+}
+foreach cell $eco::cells {
+    set name [dict get $cell name]
+    set best [dict get $mapping $name]
     puts [format "meco: cell %s %s on %s at %.2f %.2f um, %.1f um from its aim" $name [dict get $cell kind] \
         [$best getName] [$block dbuToMicrons [lindex [$best getLocation] 0]] \
-        [$block dbuToMicrons [lindex [$best getLocation] 1]] [$block dbuToMicrons $best_distance]]
+        [$block dbuToMicrons [lindex [$best getLocation] 1]] [$block dbuToMicrons [expr {int([dict get $distances $name])}]]]
 }
 
 # Set the global router up as the flow did, and follow the edits
