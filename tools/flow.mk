@@ -582,6 +582,9 @@ meco_record:
 	  cat $(MECO_DIR)/equiv/eqcheck.txt; \
 	  cat $(MECO_DIR)/run_time.txt; } > $(MECO_DIR)/record.txt
 	@cat $(MECO_DIR)/record.txt
+	@awk '($$1 == "func" || $$1 == "shift") && NF == 5 { n++; if ($$3 < 0 || $$5 < 0) bad = 1 } \
+	  END { if (n != 2 || bad) { print "[meco] FAIL: negative or missing slack after the ECO"; exit 1 } \
+	  print "[meco] setup and hold not negative in either mode" }' $(MECO_DIR)/record.txt
 
 # Sign-off of the ECO'd layout in its own folder. The request changes the
 # function, so the bench and the groups that run it are left out.
