@@ -106,6 +106,7 @@ def main():
     drivers = {}
     loads = collections.defaultdict(list)
     buffers = {}
+    spares = 0
     unknown = set()
     for index, (master, name, connections) in enumerate(instances):
         pins = directions.get(master)
@@ -119,6 +120,9 @@ def main():
             elif direction == "INPUT":
                 loads[net].append((index, pin))
         if re.match(r"(BUF|HB)", master):
+            if name.startswith("spare_"):
+                spares += 1
+                continue
             buffers[index] = (connections.get("A"), connections.get("Y"))
     if unknown:
         sys.exit("buffer account: no LEF view for " + ", ".join(sorted(unknown)))
@@ -214,7 +218,7 @@ def main():
         table[step_of(instances[index][1])][classify(index)] += 1
 
     total = sum(sum(row.values()) for row in table.values())
-    print(f"account: {total} buffers")
+    print(f"account: {total} buffers, {spares} spare buffers of the base left out")
     steps = sorted(table)
     width = max(len(p) for p in PATHS)
     print("account: " + "step".ljust(52) + " ".join(f"{p[:12]:>12}" for p in PATHS) + f" {'total':>7}")
