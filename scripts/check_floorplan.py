@@ -11,6 +11,11 @@ PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
 INVERTING = re.compile(r"^INV")
 
 
+
+def is_spare(name):
+    """A spare cell of the base, which stays off the scan chains"""
+    return re.match(r"spare_\d+_", name.lstrip("\\")) is not None
+
 def statements(text, section):
     found = re.search(r"^%s\b.*?;(.*?)^END %s" % (section, section), text, re.S | re.M)
     if not found:
@@ -241,8 +246,9 @@ def main():
     height = (core[3] - core[1]) / units
     aspect = max(width, height) / min(width, height)
     check.expect(aspect <= args.aspect_limit, f"core {width:.2f} x {height:.2f} um, aspect {aspect:.3f}")
-    plain = [name for name, component in floorplan["components"].items() if component["master"].startswith("DFF")]
-    check.expect(not plain, f"every flop is a scan flop after the floorplan ({len(plain)} plain)")
+    plain = [name for name, component in floorplan["components"].items()
+             if component["master"].startswith("DFF") and not is_spare(name)]
+    check.expect(not plain, f"every flop but the spares is a scan flop after the floorplan ({len(plain)} plain)")
 
     # Placed design
     design = read_def(args.placed)
@@ -291,8 +297,9 @@ def main():
 
     # Scan chains
     flops = [name for name, component in design["components"].items() if component["master"].startswith("SDFH")]
-    plain = [name for name, component in design["components"].items() if component["master"].startswith("DFF")]
-    check.expect(not plain, f"no plain flop after placement ({len(plain)})")
+    plain = [name for name, component in design["components"].items()
+             if component["master"].startswith("DFF") and not is_spare(name)]
+    check.expect(not plain, f"no plain flop but the spares after placement ({len(plain)})")
     chains = trace_chains(design, args)
     lengths = [len(chain[0]) for chain in chains]
     covered = set(name for chain in chains for name in chain[0])
