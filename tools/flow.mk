@@ -489,7 +489,7 @@ MECO_LOGS = $(ORFS_WORK)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(MECO_VARIANT)
 MECO_DIR = $(REAL)/eco/$(ECO)
 MECO_ORFS = $(ORFS) FLOW_VARIANT=$(MECO_VARIANT)
 MECO_REQUEST = eco/$(ECO)/request.toml
-MECO_SIGNOFF_GROUPS ?= logic,timing,layout,decks,lock,levels,goals
+MECO_SIGNOFF_GROUPS ?= logic,timing,layout,decks,lock,levels
 MECO_STEPS = meco_layout meco_checks meco_synth meco_equiv meco_record
 
 .PHONY: meco meco_request $(MECO_STEPS) meco_signoff
@@ -587,7 +587,8 @@ meco_record:
 	  print "[meco] setup and hold not negative in either mode" }' $(MECO_DIR)/record.txt
 
 # Sign-off of the ECO'd layout in its own folder. The request changes the
-# function, so the bench and the groups that run it are left out.
+# function, so the bench and the groups that run it are left out, and with
+# them goals, whose figure at the top is the bench's.
 meco_signoff: meco_request
 	signoff run signoff/eco_$(ECO).toml --only $(MECO_SIGNOFF_GROUPS) -j $(NUM_CORES) \
 	  --out build/signoff/eco_$(ECO) $(SIGNOFF_ARGS)
