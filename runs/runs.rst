@@ -274,3 +274,57 @@ confirms them.
      - 
      - 
      - r16_drc_release_1_1
+   * - mlse_tile, mlse_tile_1250
+     - spare cells in the base, one die for both grades, chains ending on the
+       reset distribution; full sign-off with ``--record`` (PASS)
+     - 39.5; 33.1
+     - 0
+     - 17.5; 19.0
+     - 0; 1 (resolved by the router)
+     - 0 (default draws)
+     - 3,396 and 3,523 cells, die 6,181
+     - 20,503 and 21,262 placed
+     - r17_spare_base
+   * - mlse_top, mlse_top_1250
+     - the same; sign-off with ``--record`` of every group but ``drc`` and
+       ``mutants``, flat timing, own checks
+     - 41.9; 21.0
+     - 0
+     - 7.5; 7.1
+     - 2; 6 (resolved by the router)
+     - 
+     - 6,287 and 6,463 cells, die 83,345
+     - 36,232 and 36,406 placed
+     - r17_spare_base
+   * - mlse_tile, mlse_top
+     - metal-only ECO rehearsals on the product's base, their proofs and
+       sign-off without the bench groups
+     - 32.4; 23.5 (flow's extraction)
+     - 0
+     - 17.4; 9.6
+     - 
+     - 0 (default draws)
+     - 
+     - 4 and 8 spares used
+     - r18_eco_rehearsal
+   * - all four
+     - clean rebuild of release 1.2, release sign-off of both grades (PASS),
+       flat timing, hand-off
+     - 39.5; 41.9; 33.1; 21.0
+     - 0
+     - 17.5; 7.5; 19.0; 7.1
+     - 0; 2; 1; 6 (resolved by the router)
+     - 0 (default draws)
+     - die 6,181 and 83,345
+     - 200,256 and 206,502 placed in the block
+     - r19_release_1_2
+   * - all four
+     - DRC seeds on the released layouts
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - r20_drc_release_1_2
