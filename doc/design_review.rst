@@ -121,7 +121,7 @@ test or run that covers it, and every named test or run has passed.
      - The drop is shared 0.5% in the tile and 2.5% in the top; M7 taps land
        on every tile M6 strap at most 20 um apart; bumps of each rail on a
        50 um pitch are modelled as pad-sized sources.
-     - static drop at sign-off, 0.10% in the tile and 0.92% in the top; M7
+     - static drop at sign-off, 0.08% in the tile and 0.83% in the top (release 1.2); M7
        tap pitch held by the top's own checks
    * - R14
      - serious

@@ -12,7 +12,7 @@ specified in the MLSE block interface, and the algorithm, floorplan and
 clocking in the MLSE block specification.
 
 The measured figures come from the signed-off layouts of both levels in run
-``r11_release_1_0``, which ``runs/`` describes. Every table names its run, so
+``r19_release_1_2``, which ``runs/`` describes. Every table names its run, so
 that its figures can be replaced from a later rebuild.
 
 Hand-off views
@@ -46,15 +46,18 @@ product's unless they say otherwise.
        the port budgets
    * - database
      - the final layout database
+   * - spare list
+     - every spare cell with its cell, place, orientation, level and grade
+       (``LEVEL_spares.tsv``)
 
 The views are written after the post-route ECO, which times the routed
 layout on its extracted wires and repairs only the ends that miss their
-margin. In the tile it changed nothing. In the top it added 114 buffers,
-resized 10 cells and rerouted 225 nets, which took hold at FF from -2.3 ps
-to +10.4 ps on the layout flow's extraction. Of these buffers, 90 give the
-paths from the input ports 10 ps of hold beyond the margin, 87 of them on
+margin. In the tile it changed nothing. In the top it added 122 buffers,
+resized 8 cells and rerouted 223 nets, which took hold at FF from -0.9 ps
+to +9.6 ps on the layout flow's extraction. Of these buffers, 83 give the
+paths from the input ports 10 ps of hold beyond the margin, 77 of them on
 the sample input, because flat timing reads those paths lower than the top
-alone (``r11_release_1_0``, with the stage described in ``r08_eco_stage``).
+alone (``r19_release_1_2``, with the stage described in ``r08_eco_stage``).
 
 Outline and pins
 ----------------
@@ -71,20 +74,20 @@ and the tiles and SRAMs are fixed macros inside the core.
      - value
      - run
    * - die
-     - 239.436 x 344.520 um (82,490 um2)
-     - ``r11_release_1_0``
+     - 240.408 x 346.680 um (83,345 um2)
+     - ``r19_release_1_2``
    * - core
-     - 237.276 x 342.360 um
-     - ``r11_release_1_0``
+     - 238.248 x 344.520 um
+     - ``r19_release_1_2``
    * - channels between tiles
-     - 9.84 to 9.89 um
-     - ``r11_release_1_0``
+     - 9.94 um
+     - ``r19_release_1_2``
    * - placed cells
-     - 36,567 in the top and 20,299 in each tile, 198,959 in all
-     - ``r11_release_1_0``
+     - 36,232 in the top and 20,503 in each tile, 200,256 in all
+     - ``r19_release_1_2``
    * - logic cells of both levels, buffers and ties aside
-     - 164,846
-     - ``r11_release_1_0``
+     - 164,812
+     - ``r19_release_1_2``
 
 Pins sit on three edges. The sample input enters through the middle channel
 of the west tile column and the decision output leaves through the middle
@@ -105,23 +108,23 @@ change with a rebuild. Take the exact places from the hand-off LEF.
    * - west
      - ``in_valid``, ``in_start``, ``in_data``
      - M4 and M6
-     - y 167.82 to 176.56
-     - ``r11_release_1_0``
+     - y 168.85 to 177.71
+     - ``r19_release_1_2``
    * - east
      - ``out_valid``, ``out_data``, ``out_window``, ``out_word``
      - M4 and M6
-     - y 167.82 to 176.56
-     - ``r11_release_1_0``
+     - y 168.85 to 177.71
+     - ``r19_release_1_2``
    * - south
      - ``reg_clk``, ``reg_rst_n`` and the other ``reg_`` ports
      - M5
-     - x 79.79 to 119.63
-     - ``r11_release_1_0``
+     - x 80.27 to 120.11
+     - ``r19_release_1_2``
    * - south
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - M5
-     - x 119.72 to 159.66
-     - ``r11_release_1_0``
+     - x 120.20 to 160.14
+     - ``r19_release_1_2``
 
 Every layer from M1 to M9 is used over the outline: signals up to M7 in the
 spine, the M7 supply taps over the tiles, and the M8 and M9 mesh everywhere.
@@ -151,13 +154,13 @@ describes the grid in section "Top floorplan".
      - 1.6 um
      - 10 um
      - x 7.08 and 2.08
-     - ``r11_release_1_0``
+     - ``r19_release_1_2``
    * - M8
      - horizontal
      - 1.6 um
      - 10 um
      - y 7.08 and 2.08
-     - ``r11_release_1_0``
+     - ``r19_release_1_2``
 
 Sign-off judged the static drop with bumps of each rail on a 50 um pitch,
 ``VDD`` and ``VSS`` alternating on 25 um sites like a checkerboard, each bump
@@ -176,13 +179,13 @@ writes the feed points from the grid database).
      - run
    * - bump pads over the block
      - 59 ``VDD``, 58 ``VSS``
-     - ``r11_release_1_0``
+     - ``r19_release_1_2``
    * - feed points on M9
-     - 236 ``VDD``, 232 ``VSS``
-     - ``r11_release_1_0``
+     - 376 ``VDD``, 344 ``VSS``
+     - ``r19_release_1_2``
    * - power on the sustained workload, TT, glitches left out
-     - 135.3 mW, each tile at 11.31 mW
-     - ``r11_release_1_0``
+     - 136.0 mW, each tile at 11.39 mW
+     - ``r19_release_1_2``
 
 The specification's limit is 3% of the supply per rail for tile and top
 together, shared as 0.5% in the tile and 2.5% in the top, because the drops
@@ -199,17 +202,17 @@ of the two levels add. The figures are static drops at 0.70 V, with each
      - not used by the block
      - run
    * - ``VDD``
-     - 0.10%
-     - 0.92% (6.5 mV)
-     - 1.02%
-     - 1.98%
-     - ``r11_release_1_0``
+     - 0.08%
+     - 0.83% (5.8 mV)
+     - 0.91%
+     - 2.09%
+     - ``r19_release_1_2``
    * - ``VSS``
      - 0.07%
-     - 0.80% (5.6 mV)
-     - 0.87%
-     - 2.13%
-     - ``r11_release_1_0``
+     - 0.72% (5.0 mV)
+     - 0.79%
+     - 2.21%
+     - ``r19_release_1_2``
 
 Clocks
 ------
@@ -225,9 +228,8 @@ section "Clocks, resets and scan"). Both clock pins were timed with a
 
 The insertion delay below is the mean clock arrival at the block's registers,
 from the edge at the pin, and is the same in both modes. It is the reference
-of every port budget. The registers at the ports lie a little off that mean,
-and further in the ``shift`` mode, where the registers at the scan ports
-count too.
+of every port budget. The registers at the ports lie a little off that mean.
+In the ``shift`` mode the registers at the scan ports count too.
 
 .. list-table::
    :header-rows: 1
@@ -240,43 +242,43 @@ count too.
      - run
    * - ``clk``
      - SS
-     - 408.8
-     - 11.9
-     - 16.4
-     - ``r11_release_1_0``
+     - 407.4
+     - 14.2
+     - 14.2
+     - ``r19_release_1_2``
    * - ``clk``
      - TT
-     - 303.7
-     - 11.5
-     - 14.4
-     - ``r11_release_1_0``
+     - 302.2
+     - 10.1
+     - 10.1
+     - ``r19_release_1_2``
    * - ``clk``
      - FF
-     - 243.7
-     - 10.6
-     - 13.7
-     - ``r11_release_1_0``
+     - 243.3
+     - 8.3
+     - 8.3
+     - ``r19_release_1_2``
    * - ``reg_clk``
      - SS
-     - 105.4
-     - 8.5
-     - 8.5
-     - ``r11_release_1_0``
+     - 106.3
+     - 9.2
+     - 9.2
+     - ``r19_release_1_2``
    * - ``reg_clk``
      - TT
-     - 80.1
-     - 7.6
-     - 7.6
-     - ``r11_release_1_0``
+     - 80.7
+     - 8.8
+     - 8.8
+     - ``r19_release_1_2``
    * - ``reg_clk``
      - FF
-     - 66.2
-     - 7.0
-     - 7.0
-     - ``r11_release_1_0``
+     - 66.6
+     - 8.6
+     - 8.6
+     - ``r19_release_1_2``
 
 The skew and slew below are read at the clock pins of the top's own
-registers, 9,771 on ``clk`` and 74 on ``reg_clk``, with no derate. The tiles'
+registers, 9,831 on ``clk`` and 74 on ``reg_clk``, with no derate. The tiles'
 registers are not among them, and the tile's own figures are given under
 "Tile abstract".
 
@@ -288,25 +290,25 @@ registers are not among them, and the tile's own figures are given under
      - ``reg_clk``
      - run
    * - skew over all registers, SS
-     - 37.1 ps
-     - 12.2 ps
-     - ``r11_release_1_0``
+     - 37.8 ps
+     - 13.1 ps
+     - ``r19_release_1_2``
    * - skew over all registers, TT
-     - 30.8 ps
-     - 10.9 ps
-     - ``r11_release_1_0``
+     - 24.1 ps
+     - 12.6 ps
+     - ``r19_release_1_2``
    * - skew over all registers, FF
-     - 29.7 ps
-     - 10.1 ps
-     - ``r11_release_1_0``
+     - 19.8 ps
+     - 12.2 ps
+     - ``r19_release_1_2``
    * - worst slew at a register clock pin, SS
-     - 44.1 ps
-     - 33.4 ps
-     - ``r11_release_1_0``
+     - 38.9 ps
+     - 32.7 ps
+     - ``r19_release_1_2``
    * - worst slew at a register clock pin, TT (limit 60 ps)
-     - 35.6 ps
-     - 26.0 ps
-     - ``r11_release_1_0``
+     - 29.3 ps
+     - 26.4 ps
+     - ``r19_release_1_2``
 
 Balance your tree to the block's registers, not to its clock pin. Take
 ``clk`` as a sink that is early by the mean insertion delay of each corner,
@@ -379,7 +381,7 @@ a ``BUFx4_ASAP7_75t_R`` and every output loaded with 10 fF. Figures are in ps.
 The register port has its own clock. Its ports are timed only against
 ``reg_clk``, and the crossings between the two clocks are inside the register
 bridge, bounded by one core period. Sign-off's ``sdc`` and ``slack`` checks
-passed on these budgets in ``r11_release_1_0``. The worst slacks that the
+passed on these budgets in ``r19_release_1_2``. The worst slacks that the
 block leaves on them in the ``func`` mode are below, in ps.
 
 .. list-table::
@@ -390,21 +392,21 @@ block leaves on them in the ``func`` mode are below, in ps.
      - worst hold slack
      - run
    * - ``in_data``
-     - 154.7 (``in_data[20]``, SS)
-     - 14.2 (``in_data[117]``, FF)
-     - ``r11_release_1_0``
+     - 98.4 (``in_data[53]``, SS)
+     - 22.6 (``in_data[109]``, FF)
+     - ``r19_release_1_2``
    * - ``out_valid``, ``out_data``, ``out_window``, ``out_word``
-     - 86.2 (``out_data[10]``, SS)
-     - 101.9 (``out_data[37]``, FF)
-     - ``r11_release_1_0``
+     - 112.2 (``out_data[48]``, SS)
+     - 104.0 (``out_window[5]``, FF)
+     - ``r19_release_1_2``
    * - ``reg_ack``, ``reg_rdata``
-     - 1,667.1 (``reg_rdata[8]``, SS)
-     - 80.3 (``reg_rdata[29]``, FF)
-     - ``r11_release_1_0``
+     - 1,683.4 (``reg_rdata[19]``, SS)
+     - 90.4 (``reg_rdata[22]``, FF)
+     - ``r19_release_1_2``
    * - ``scan_out``, at most 889 from the last flop
-     - 181.8 (``scan_out[12]``, SS)
+     - 152.8 (``scan_out[15]``, SS)
      - not timed
-     - ``r11_release_1_0``
+     - ``r19_release_1_2``
 
 Resets
 ------
@@ -438,7 +440,7 @@ request is served once both domains are out of reset. The testbench runs
 each reset alone in mid-traffic and both together at their minimum lengths,
 and a four-state simulation of the routed top from an unknown start found
 every control output known in the 400 cycles after release
-(``r11_release_1_0``).
+(``r19_release_1_2``).
 
 Scan
 ----
@@ -452,7 +454,7 @@ the shift period. In the ``func`` mode it must stay at 0. Chains never mix
 interface assigns the chains in section "Scan".
 
 Some chains come out inverted, counted from ``scan_in`` to ``scan_out``. The
-longest chain takes 2,443 shift cycles to load (12.2 us at 200 MHz).
+longest chain takes 2,447 shift cycles to load (12.2 us at 200 MHz).
 
 .. list-table::
    :header-rows: 1
@@ -464,41 +466,46 @@ longest chain takes 2,443 shift cycles to load (12.2 us at 200 MHz).
      - run
    * - even, 0 to 14
      - first chain of ``u_tile_n``, n = chain / 2
-     - 2,146
-     - true
-     - ``r11_release_1_0``
-   * - odd, 1 to 15
-     - second chain of ``u_tile_n``, n = (chain - 1) / 2
      - 2,145
      - inverted
-     - ``r11_release_1_0``
-   * - 16, 17, 18
+     - ``r19_release_1_2``
+   * - odd, 1 to 15
+     - second chain of ``u_tile_n``, n = (chain - 1) / 2
+     - 2,146
+     - true
+     - ``r19_release_1_2``
+   * - 16, 17
      - the top's ``clk`` registers
-     - 2,443
+     - 2,441 and 2,439
      - inverted
-     - ``r11_release_1_0``
+     - ``r19_release_1_2``
+   * - 18
+     - the top's ``clk`` registers
+     - 2,444
+     - true
+     - ``r19_release_1_2``
    * - 19
      - the top's ``clk`` registers
-     - 2,442
-     - true
-     - ``r11_release_1_0``
+     - 2,447
+     - inverted
+     - ``r19_release_1_2``
    * - 20
      - the top's ``reg_clk`` registers
      - 74
      - true
-     - ``r11_release_1_0``
+     - ``r19_release_1_2``
 
 The chains are stitched by location after a first global placement
 (``flow/common/scan_stitch.tcl``, called from each level's
-``place_stitch.tcl``), and each chain ends on a register with a synchronous
-reset, so every ``scan_out`` is known after reset. The order is not written to
-a file of its own, such as a scan DEF. It exists only as the connections of
-the routed netlists, so for test patterns you read it from the routed top
-netlist with the tile's routed netlist. ``scripts/scan_chains.py`` traces
-every chain through both and prints its length and polarity, which gives the
-table above. A scan shift simulation of the routed top with its tiles
-shifted 2,955 cycles and compared at least 512 bits on every chain
-(``r11_release_1_0``).
+``place_stitch.tcl``), and each chain ends on a register of the reset
+distribution, so every ``scan_out`` is known once reset has been held. The
+order is not written to a file of its own, such as a scan DEF. It exists only
+as the connections of the routed netlists, so for test patterns you read it
+from the routed top netlist with the tile's routed netlist.
+``scripts/scan_chains.py`` traces every chain through both and prints its
+length and polarity, which gives the table above. A scan shift simulation of
+the routed top with its tiles shifted 2,959 cycles and compared at least 512
+bits on every chain (``r19_release_1_2``).
 
 Tile abstract
 -------------
@@ -506,12 +513,12 @@ Tile abstract
 You can also place ``mlse_tile`` on its own, as the top does. Its interface
 is given in the MLSE block interface, section "Tile interface", and its
 floorplan in the MLSE block specification, section "Tile floorplan". The die
-is 78.147 x 78.147 um (``r11_release_1_0``). The abstract blocks M1 to M6
+is 78.62 x 78.62 um (``r19_release_1_2``). The abstract blocks M1 to M6
 over the whole outline, so only M7 and above are free over it.
 
 Every signal pin is on the east edge on M4. Each span below runs from the
 lower edge of its lowest pin shape to the upper edge of its highest, in um
-from the tile's south edge, in the R0 orientation (``r11_release_1_0``).
+from the tile's south edge, in the R0 orientation (``r19_release_1_2``).
 
 .. list-table::
    :header-rows: 1
@@ -519,17 +526,17 @@ from the tile's south edge, in the R0 orientation (``r11_release_1_0``).
    * - pins
      - span (um)
    * - ``dec_valid``, ``dec_slot``, ``dec_word``, ``dec_data``
-     - y 7.44 to 21.29
+     - y 7.63 to 21.48
    * - ``scan_in``, ``rst_n``, ``clk``, ``scan_en``, ``scan_out``
      - y 37.78 to 38.95
    * - ``feed_valid``, ``feed_start``, ``feed_bank``, ``feed_slot``,
        ``feed_data``, ``tbl_valid``, ``tbl_bank``, ``tbl_addr``, ``tbl_data``
-     - y 48.72 to 59.11
+     - y 51.41 to 61.80
 
-The supply pins are the tile's M6 straps, 28 of ``VDD`` and 28 of ``VSS``,
-0.288 um wide and 2.7 um apart on each rail, running from x 1.08 to 77.06 um.
+The supply pins are the tile's M6 straps, 28 of ``VDD`` and 29 of ``VSS``,
+0.288 um wide and 2.7 um apart on each rail, running from x 1.08 to 77.49 um.
 The centre of the first ``VDD`` strap is at y 1.98 um and that of the first
-``VSS`` strap at y 1.59 um (``r11_release_1_0``). Tap every strap from M7 at
+``VSS`` strap at y 1.59 um (``r19_release_1_2``). Tap every strap from M7 at
 most 20 um apart, because the drop along a strap between taps is counted at
 neither level. The top taps them every 10.08 um.
 
@@ -575,31 +582,31 @@ insertion delay and the port registers' figures are the same in both modes.
      - Liberty clock tree path, min to max (ps)
      - run
    * - SS
-     - 207.0
-     - 10.4
-     - 160.3 to 195.0
-     - ``r11_release_1_0``
+     - 208.1
+     - 9.2
+     - 163.3 to 198.1
+     - ``r19_release_1_2``
    * - TT
-     - 149.0
-     - 7.8
-     - 120.8 to 145.4
-     - ``r11_release_1_0``
+     - 149.7
+     - 6.8
+     - 122.6 to 147.3
+     - ``r19_release_1_2``
    * - FF
-     - 116.6
-     - 6.0
-     - 97.6 to 116.4
-     - ``r11_release_1_0``
+     - 117.0
+     - 5.2
+     - 98.8 to 117.6
+     - ``r19_release_1_2``
 
-Register skew is 22.1 ps at SS, and the tile's static drop is 0.10% with the
-supply ideal on its M6 pins. The worst clock slew is 31.2 ps at a register
-clock pin at TT, and 50.7 ps over every pin of the tree at SS (at
-``clkbuf_0_clk/A``), against the 60 ps limit (``r11_release_1_0``).
+Register skew is 22.1 ps at SS, and the tile's static drop is 0.08% with the
+supply ideal on its M6 pins. The worst clock slew is 29.9 ps at a register
+clock pin at TT, and 50.8 ps over every pin of the tree at SS (at
+``clkbuf_0_clk/A``), against the 60 ps limit (``r19_release_1_2``).
 
 The top is timed on these views, and flat timing across both levels with
 each tile's routed netlist and parasitics confirms them. Both columns below
 use the layout flow's extraction. Sign-off, on the tile's views with its own
-extraction, reads setup +31.8 ps at SS and hold +8.4 ps at FF in ``func``
-(``r11_release_1_0``).
+extraction, reads setup +41.9 ps at SS and hold +7.5 ps at FF in ``func``
+(``r19_release_1_2``).
 
 .. list-table::
    :header-rows: 1
@@ -609,17 +616,17 @@ extraction, reads setup +31.8 ps at SS and hold +8.4 ps at FF in ``func``
      - on the tile's views
      - run
    * - setup WNS, ``func``, SS
-     - 21.9
-     - 31.9
-     - ``r11_release_1_0``
+     - 32.5
+     - 33.8
+     - ``r19_release_1_2``
    * - hold WNS, ``func``, FF
-     - 6.8
-     - 10.4
-     - ``r11_release_1_0``
+     - 9.0
+     - 9.6
+     - ``r19_release_1_2``
    * - hold into the tiles, ``func``, FF
-     - 57.6
-     - 26.0
-     - ``r11_release_1_0``
+     - 54.7
+     - 30.7
+     - ``r19_release_1_2``
 
 The 1.25 GHz speed grade
 ------------------------
@@ -657,26 +664,27 @@ any make target; the 1.125 GHz product is the default (``GRADE=1125``).
      - at most 889 ps
      - at most 800 ps
    * - outline and pins
-     - 239.436 x 344.520 um, tile 78.147 um square
+     - 240.408 x 346.680 um, tile 78.62 um square
      - the same outline and tile die
    * - hand-off folder
      - ``build/handoff/mlse_tile``, ``build/handoff/mlse_top``
      - ``build/g1250/handoff/mlse_tile``, ``build/g1250/handoff/mlse_top``
 
-The budgets are absolute, because your side's delays do not shrink with
-the clock: the grade keeps the 355 ps and 400 ps at the ports and takes the
-89 ps out of the block's own share. Each grade is a layout of its own, so
-take every view from that grade's hand-off folder and never mix them: the
-timing views, netlists and SPEF of one grade do not describe the other, and
-the grade's scan order, although its chains have the lengths and
-polarities of the table under "Scan", is that of its own routed netlists.
-Each folder's stand-alone constraints carry its grade's period, and its
-manifest lists its files.
+The budgets are absolute, because your side's delays do not shrink with the
+clock: the grade keeps the 355 ps and 400 ps at the ports and takes the 89 ps
+out of the block's own share. Each grade is a layout of its own, so take every
+view from that grade's hand-off folder and never mix them: the timing views,
+netlists and SPEF of one grade do not describe the other, and the grade's scan
+chains are those of its own routed netlists, which differ from the table under
+"Scan". In the grade the even chains 0 to 14 hold 2,147 flops and come out
+inverted, the odd chains 1 to 15 hold 2,144 and come out true, chain 16 holds
+2,446 and comes out true, chains 17, 18 and 19 hold 2,439, 2,443 and 2,443 and
+come out inverted, and chain 20 holds 74 and comes out true. Each folder's
+stand-alone constraints carry its grade's period, and its manifest lists its
+files.
 
-The grade's figures come from run ``r15_release_1_1`` (the grade's
-sign-off runs of the release build); the product's in that run are those of
-``r11_release_1_0``, since both layouts of the product were rebuilt byte for
-byte.
+The figures of both grades come from run ``r19_release_1_2``, the sign-off
+runs of the release build of both grades.
 
 .. list-table::
    :header-rows: 1
@@ -686,62 +694,167 @@ byte.
      - grade
      - run
    * - ``clk`` mean insertion delay at SS, TT, FF (ps)
-     - 408.8, 303.7, 243.7
-     - 418.7, 312.3, 251.2
-     - ``r15_release_1_1``
+     - 407.4, 302.2, 243.3
+     - 498.0, 368.7, 294.9
+     - ``r19_release_1_2``
    * - ``reg_clk`` mean insertion delay at SS, TT, FF (ps)
-     - 105.4, 80.1, 66.2
-     - 104.4, 80.1, 66.7
-     - ``r15_release_1_1``
+     - 106.3, 80.7, 66.6
+     - 92.5, 69.9, 57.5
+     - ``r19_release_1_2``
    * - top's setup slack at SS, hold slack at FF (ps)
-     - +31.8, +8.4
-     - +21.7, +6.2
-     - ``r15_release_1_1``
+     - +41.9, +7.5
+     - +21.0, +7.1
+     - ``r19_release_1_2``
    * - flat setup at SS, flat hold at FF across both levels (ps)
-     - +21.9, +6.8
-     - +16.8, +7.8
-     - ``r15_release_1_1``
+     - +32.5, +9.0
+     - +15.5, +9.7
+     - ``r19_release_1_2``
    * - worst setup slack at the decision outputs, SS (ps)
      - see "Port budgets"
-     - +76.9 (``out_data[25]``)
-     - ``r15_release_1_1``
+     - +113.4 (``out_data[2]``)
+     - ``r19_release_1_2``
    * - worst hold at the sample input, FF, flat (ps)
      - see "Port budgets"
-     - +7.8 (``in_data[126]``)
-     - ``r15_release_1_1``
+     - above +31.3: no sample input bit is among the 20 worst hold ends,
+       the 20th of which is at +31.3
+     - ``r19_release_1_2``
    * - power on the sustained workload, TT, glitches left out
-     - 135.3 mW, each tile at 11.31 mW
-     - 150.3 mW, each tile at 12.78 mW
-     - ``r15_release_1_1``
+     - 136.0 mW, each tile at 11.39 mW
+     - 153.9 mW, each tile at 13.20 mW
+     - ``r19_release_1_2``
    * - energy of the workload run, the tiles' included
-     - 865.4 nJ in 6,393.7 ns
-     - 884.5 nJ in 5,885.6 ns
-     - ``r15_release_1_1``
+     - 869.7 nJ in 6,393.7 ns
+     - 905.8 nJ in 5,885.6 ns
+     - ``r19_release_1_2``
    * - leakage of one tile
-     - 7.9 uW
-     - 12.6 uW
-     - ``r15_release_1_1``
+     - 9.2 uW
+     - 14.0 uW
+     - ``r19_release_1_2``
    * - leakage of the top, the six SRAMs' 773.4 uW included and the tiles'
        left out
-     - 786.5 uW
-     - 789.7 uW
-     - ``r15_release_1_1``
+     - 786.0 uW
+     - 792.0 uW
+     - ``r19_release_1_2``
    * - static drop in the top, worst rail (limit 2.5%)
-     - 0.92%
-     - 1.04%
-     - ``r15_release_1_1``
+     - 0.83%
+     - 1.00%
+     - ``r19_release_1_2``
    * - SLVT share, tile and top (limit 25%)
-     - 1.7%, 0%
-     - 3.5%, 0%
-     - ``r15_release_1_1``
+     - 2.1%, 0%
+     - 4.2%, 0%
+     - ``r19_release_1_2``
 
-The grade's tile spends more power and leakage than the product's: it runs
-11% faster, its repair placed 3.5% of its cells in SLVT against 1.7%, and
-its clock tree starts at a stronger root buffer to hold the 60 ps slew at
-the clock pins. The SRAMs' leakage is what their views state, the same in
-both grades. The grade's ECO gives the sample input ends 20 ps of hold
-beyond its margin in place of 10 ps, because flat timing read them 21 ps
-below the ECO at this clock (``r14_grade_signoff``).
+The grade's tile spends more power and leakage than the product's: it runs 11%
+faster, its repair placed 4.2% of its cells in SLVT against 2.1%, and its
+clock tree starts at a stronger root buffer and has a buffer every 20 um on
+long tree wires to hold the 60 ps slew at the clock pins. The SRAMs' leakage
+is what their views state, the same in both grades. The grade's ECO gives the
+sample input ends 20 ps of hold beyond its margin in place of 10 ps, because
+flat timing read them 21 ps below the ECO at this clock
+(``r14_grade_signoff``).
+
+Three settings belong to the grade alone, each for a cause seen only in the
+grade: the tree's BUFx16f root, 40 ps slew target and buffer every 20 um
+(the grade's denser tile read 60.1 to 70 ps of clock slew at SS without
+them, and the product's reads 50.8 ps with its own settings), and the 20 ps
+of extra hold for the sample input ends. Two settings that release 1.1 gave
+the grade alone are common now, because their causes hold for both: the
+tile's die, which keeps one footprint, and scan chains that end on a register
+of the reset distribution.
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+Both levels hold spare cells in their base, so that a functional fix after
+tape-out can be made in the metal masks alone. They stand in groups of 13
+cells: two inverters, a buffer, a NAND2, a NOR2, an AOI21, an OAI21, an AO22
+(a 2:1 mux with one of the inverters), an XOR2, a flop without and a flop
+with reset, and the group's two tie cells, all RVT. The MLSE block
+specification gives the mix and the grid in section "Spare cells".
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - spare cells
+     - share of placed cells, taps and fillers left out
+     - farthest row point from a group
+     - run
+   * - ``mlse_tile``
+     - 16 on a 4 x 4 grid
+     - 208
+     - 1.01% (product), 0.98% (grade)
+     - 13.6 um (limit 20 um)
+     - ``r17_spare_base``
+   * - ``mlse_top``
+     - 30 on a 6 x 9 grid, in the spine and the channels
+     - 390
+     - 1.08% (product), 1.07% (grade)
+     - 34.5 um (limit 40 um)
+     - ``r17_spare_base``
+
+The spares are named ``spare_GG_KIND`` (``spare_07_nor2``), and the hand-off
+lists every one with its cell, place, level and grade
+(``LEVEL_spares.tsv``). Their inputs are on the group's tie nets
+(``spare_GG_low``, ``spare_GG_high``) and their outputs are open. The spare
+flops are clocked from ``clk`` in the base, so a fix that uses one needs no
+change of the clock tree. The spares are in the hand-off's leakage and power
+figures.
+
+An ECO is written as a request in ``eco/NAME/``: the changed RTL files and
+``request.toml``, which lists the new logic as cells of the spare kinds and
+names for each pin the base pin, port or new net that it joins. You run it
+on the routed product base of its level:
+
+.. code-block:: bash
+
+   make tile_meco ECO=NAME          # or top_meco for a request on the top
+   make tile_meco_signoff ECO=NAME  # sign-off in build/signoff/eco_NAME
+
+The flow maps each cell onto the nearest free spare of its kind, moves the
+spare's pins from its ties to the named nets, reroutes the touched nets
+incrementally and writes the ECO'd database, GDS, netlist and SPEF into
+``build/LEVEL/eco/NAME/``. No cell is placed, moved, resized or removed,
+so only V1 and the metals and vias above it change. Every base layer (the
+cells' front end, local interconnect, V0 and M1 with the pins and rails)
+stays as it was. The flow stops unless the base layers of the GDS and every
+cell's master and place equal the base's, and unless the equivalence check
+proves the ECO'd netlist equal to the changed RTL. An undecided proof counts
+as a failure. A request is written against one base: nets of synthesized
+cells that it names hold for that base alone.
+
+Two rehearsals ran on the release 1.2 base (``r18_eco_rehearsal``). They
+are not changes of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``tile_wait_for_start``
+     - ``top_status_overflow``
+   * - change
+     - the tile drops feed beats after its reset until the first window start
+     - ``STATUS.OVERFLOW``, sticky, write 1 to clear
+   * - spares used
+     - 1 flop, 2 AO22, 1 inverter, from 2 groups
+     - 1 flop and 7 gates, from 5 groups
+   * - nets rerouted
+     - 9
+     - 21
+   * - setup and hold before, after (flow's extraction, func)
+     - func setup +32.5 / +32.4 ps, hold +17.4 / +17.4 ps
+     - func setup +33.8 / +23.5 ps, hold +9.6 / +9.6 ps
+   * - base layers and cells
+     - equal
+     - equal
+   * - proof of the ECO'd netlist
+     - equivalent, 7 s
+     - equivalent, 20 s
+   * - time of the layout step (mapping, routing, final report and GDS) and
+       of the proof
+     - 19 s and 7 s
+     - 32 s and 20 s
 
 What was not checked
 --------------------
@@ -750,11 +863,10 @@ The SRAMs have only a typical timing view. They are timed with a 10% derate,
 and every path, power and drop figure that involves them is an estimate.
 
 DRC runs on windows of 10 um that sign-off draws, not on the whole die.
-Sign-off draws 36 of the tile's 64 windows and 168 of the top's 840
-(``r15_release_1_1``). With further seeds the draws covered every window
-of the tile in both grades, and part of each top, with no violation
-(``r10_drc_windows``, ``r16_drc_release_1_1``, which also says where each
-window never drawn lies).
+Sign-off draws 36 of the tile's 64 windows and 175 of the top's 875
+(``r19_release_1_2``). With further seeds the draws covered part of each
+layout, with no violation (``r20_drc_release_1_2``, which also says where
+each window never drawn lies).
 
 .. list-table::
    :header-rows: 1
@@ -767,13 +879,13 @@ window never drawn lies).
    * - ``mlse_tile``
      - 64
      - 36
-     - 64 (7 draws)
-     - 64 (8 draws)
+     - 61 (4 draws)
+     - 51 (2 draws)
    * - ``mlse_top``
-     - 840
-     - 168
-     - 645 (22 draws)
-     - 502 (13 draws)
+     - 875
+     - 175
+     - 254 (2 draws)
+     - 175 (1 draw)
 
 The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells'
 pins and extracted no device, took the SRAMs as their LEF pins, and at the top

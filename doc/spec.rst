@@ -252,6 +252,8 @@ directly.
 
 Scan flops are swapped in after the floorplan, and chains are stitched by
 location after a first global placement. Each tile has two balanced chains.
+Every chain ends on a register of the reset distribution, so that
+``scan_out`` is known once reset has been held for a few cycles.
 The shift mode runs both clocks at 5.0 ns with ``scan_en`` at 1.
 
 Memories
@@ -286,10 +288,14 @@ Tile floorplan
 --------------
 
 The tile's size is set from its synthesized cells. At ``SURVIVOR_DEPTH`` 40
-the netlist has 17,418 cells and 2,805 um2 of cell area, and the growth from
-swapping its 4,291 flops for scan flops brings it to 3,118 um2. At 54%
-utilization that needs a core of 5,774 um2, which is laid out as 75.98 x 75.87
-um (aspect 1.00), and four rows of margin make the die 78.15 x 78.15 um.
+the netlist has 17,418 cells and 2,805 um2 of cell area. The spare groups add
+26 um2, and swapping the 4,291 flops for scan flops brings the total to
+3,144 um2. Both speed grades take one die of 78.62 x 78.62 um, so that the
+top's outline, which follows from the tile's, is the same in both. The
+1.25 GHz grade's netlist is about 1.5% larger, and the 78.11 um die that 54%
+gives the product would leave the grade at 55.4%. Four rows of margin leave a
+core of 76.41 x 76.41 um (5,838 um2), which the product's cells fill to 53.9%
+and the grade's to 54.7%.
 Every port is on the east edge on M4, in the order of the data flow: feed and
 table ports to the north, clock, reset and scan in the middle, decisions to
 the south. The placer puts the feed logic along the east edge, the
@@ -300,7 +306,7 @@ The tile's grid has M1 and M2 rails, M5 straps every 1.08 um and M6 straps
 every 2.7 um, with the supply pins on M6. The first grid, with straps every
 5.4 um on both layers, gave an estimated drop of 1.9% against the tile's 0.5%
 share, because the current runs along the thin M1 and M2 rails between M5
-straps. Sign-off reads 0.10% on the final tile.
+straps. Sign-off reads 0.08% on the final tile.
 
 Top floorplan
 -------------
@@ -407,13 +413,13 @@ pitch, and is left out if there is none.
      - 4 x 4, 19 um
      - 16
      - 208
-     - 13.5 um
+     - 13.6 um
      - 20 um
    * - top
      - 6 x 9, about 40 um
      - 30
      - 390
-     - 34.4 um
+     - 34.5 um
      - 40 um
 
 In the top, the points over the tiles move into the channels or to the
@@ -423,3 +429,39 @@ placer, the repair steps, the clock tree and the post-route ECO leave them
 as placed: the groups are locked, the cells other than the flops and the tie
 nets are marked so that repair does not touch them, and the level's own
 checks compare every spare's cell and place with the floorplan.
+
+ECOs
+----
+
+A functional change after tape-out is made in the metal layers on the spare
+cells of the base. It is written as an ECO request: the changed RTL, and the
+new logic as cells of the spare kinds, each pin named by the base pin, port or
+new net that it joins. The ECO flow maps each cell onto the nearest free spare
+of its kind, rewires it and reroutes what it touched, and the ECO'd netlist
+must be proved equal to the changed RTL. The integration notes describe the
+flow and what it changes.
+
+The two requests below are rehearsals of that flow, one at each level. They
+are not changes of the block: the released RTL, the testbench and this
+specification stay as they are, and the changed RTL is kept with each request
+(``eco/NAME/``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - request
+     - level
+     - change
+     - cells
+   * - ``top_status_overflow``
+     - top, register map
+     - ``STATUS`` bit 5 ``OVERFLOW``: set when a window is discarded for ring
+       overflow (a dropped beat in the cycle of a discard), cleared by writing
+       1 to bit 5, the event winning over the clear as for bits 1 to 3
+     - one flop and seven gates
+   * - ``tile_wait_for_start``
+     - tile, feed port
+     - after a tile reset, feed beats are dropped until the first beat with
+       ``feed_start``, so that a feed that begins in mid-window after a reset
+       is not decoded with an unknown ``dec_slot``
+     - one flop and three gates

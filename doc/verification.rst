@@ -128,10 +128,10 @@ handover swaps, the twelve runs took 12.2 s at a load average of about 10.
 The 1.25 GHz grade's sign-off runs the same twelve runs with the clocks of
 its period (``+period_ns=0.8`` on every run, from the grade's design files,
 which ``scripts/grade_designs.py`` derives from the product's): in release
-1.1 every run passed bit-exact at both levels of the grade, on the RTL, on
+1.2 every run passed bit-exact at both levels of the grade, on the RTL, on
 the synthesized netlist and on the final netlist, with 7 decided symbols
 per cycle on ``test=workload``, and its mutant and coverage checks gave the
-product's figures (``r15_release_1_1``).
+product's figures (``r19_release_1_2``).
 
 Mutants and coverage
 --------------------
@@ -224,6 +224,35 @@ the ports under the interface rules:
 Coverage left out the feed channel's dispatch in the cycle that a window
 retires, the register bridge's default branch and the counters' saturation
 at 0xFFFF, which no run reaches.
+
+ECO rehearsals
+--------------
+
+The two ECO requests of the specification's section "ECOs" are rehearsals of
+the metal-only flow and change the function, so the testbench, which checks
+the specification's function, does not apply to them. Each is checked by
+proof instead. Before any layout, the request's new cells are applied to the
+base netlist and the result is proved equal to the changed RTL
+(``eco_dryrun``), and a copy with two pins of one gate swapped fails that
+proof. After the layout, the ECO'd netlist is proved equal to the changed
+RTL, and sign-off's own ``equiv`` and ``rtl`` compare it with the changed
+RTL's synthesis and with the changed RTL.
+
+Sign-off runs on each ECO'd layout with the groups ``logic``, ``timing``,
+``layout`` and ``decks`` and the checks ``lock`` and ``levels`` (``make
+tile_meco_signoff``, ``make top_meco_signoff``). The groups and checks that
+run the testbench (``bench``, ``gatesim``, ``coverage`` and ``mutants``),
+the check of the design file against the sources (``design``), ``goals``,
+whose figure at the top is the bench's, the record of the block's figures
+(``record``), ``rebuilt`` and ``faults`` are left out, because the bench
+checks the released function and not the changed one, and the record holds
+the released block's figures. In the rehearsals every check that ran passed,
+but the top's ``goals``, which was still in the list and could not measure
+its figure (``r18_eco_rehearsal``).
+``frozen`` compares each ECO'd layout with its routed base.
+
+The changed RTL of the rehearsals was not simulated, and no new testbench
+run was written for either change.
 
 Not verified yet
 ----------------
