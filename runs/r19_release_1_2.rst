@@ -32,7 +32,7 @@ Verdicts
 All four runs were in release mode and passed ``record`` and ``goals`` (the
 tile's die of 6,181 um2 within the outline goal of 5,985 to 6,230 um2, and 7
 decided symbols per cycle), and each top passed ``levels`` on its own
-grade's tile run. The tiles' runs found no ``../shared`` beside the clone
+grade's tile run. The tiles' runs found no locked files beside the clone
 (``lock`` not applicable), so ``lock`` was run on its own afterwards in the
 same clone with the locked files beside it, and passed for both tiles; the
 tops' runs had them and passed ``lock``. Every own check and flat timing
