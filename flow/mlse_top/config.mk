@@ -125,10 +125,11 @@ export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 
-# Clock tree. The SRAM clock pins are taken off before the tree is built and
-# hung on the register tree after it, because the tree builder would put
-# them on one macro tree with the tiles. The tile clock pins stay as sinks,
-# each reached earlier by the insertion delay that its timing view states.
+# Clock tree. The SRAMs' own clock gates are taken off before the tree is
+# built and hung on the register tree after it, because the tree builder
+# would put the SRAMs on one macro tree with the tiles. The tile clock pins
+# stay as sinks, each reached earlier by the insertion delay that its timing
+# view states.
 # Leaves of BUFx4 left up to 88 ps of clock slew at the typical corner on
 # the routed wires, against a limit of 60 ps, so the tree starts at BUFx8.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_setup.tcl
@@ -136,7 +137,8 @@ export CLOCK_WIRE_LAYER = M5
 export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
                   -max_slew 40 -max_skew 35 -sink_clustering_size 24 \
                   -sink_clustering_max_diameter 40 -repair_clock_nets
-export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+# Each SRAM clock gate drives the 25 fF clock pin where a BUFx12 did
+export SRAM_CLOCK_GATE = ICGx5_ASAP7_75t_L
 
 # Repair after the clock tree. The stock repair of the step is skipped,
 # because port delays must be read again from the built tree first.

@@ -40,16 +40,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Give each SRAM clock pin a driver of its own beside the nearest ungated
-# register leaf of its clock, on that leaf's parent net. The SRAM clock pin
-# takes 25 fF, which on a shared leaf buffer broke the clock slew limit.
-set driver_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
-set made 0
+# Hang each SRAM's clock gate beside its clock pin, on the parent net of the
+# nearest ungated register leaf of its clock, and size it to drive the pin.
+# The pin takes 25 fF, which on a shared leaf buffer broke the clock slew
+# limit, so the gate stands where a leaf buffer of its own would.
+set gate_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE)]
 foreach entry $::sram_clock_pins {
-  lassign $entry name root
+  lassign $entry name gate_name root
   set inst [$block findInst $name]
-  set pin [$inst findITerm clk]
-  lassign [$pin getAvgXY] found pin_x pin_y
+  set gate [$block findInst $gate_name]
+  lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 0
   dict for {leaf_name leaf} $leaves {
@@ -68,17 +68,12 @@ foreach entry $::sram_clock_pins {
     utl::error FLW 962 "No register leaf of $root was found for SRAM $name."
   }
   set parent [[[$best getFirstDriverInst] findITerm A] getNet]
-  set driver [odb::dbInst_create $block $driver_master clkbuf_sram_$made]
-  set leaf [odb::dbNet_create $block clknet_sram_$made]
-  $leaf setSigType CLOCK
-  $driver setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
-  $driver setPlacementStatus PLACED
-  [$driver findITerm A] connect $parent
-  [$driver findITerm Y] connect $leaf
-  $pin connect $leaf
-  puts [format "cts: SRAM %s clock from %s on %s, beside leaf %s" $name [$driver getName] [$parent getName] \
+  $gate swapMaster $gate_master
+  $gate setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] connect $parent
+  puts [format "cts: SRAM %s clock gate %s on %s, beside leaf %s" $name $gate_name [$parent getName] \
     [$best getName]]
-  incr made
 }
 
 # Repair with the constraints read again on the built tree

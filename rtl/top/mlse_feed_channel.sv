@@ -107,8 +107,8 @@ module mlse_feed_channel (
     end
   end
 
-  // Feed register at the spine. Bank, slot and data are not cleared, because the
-  // tile reads them only with valid and start.
+  // Feed register at the spine. Bank, slot and data are not cleared, and are
+  // loaded only for a beat, because the tile reads them only with valid and start.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       feed_valid <= 1'b0;
@@ -119,7 +119,16 @@ module mlse_feed_channel (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic feed_clk;
+
+  mlse_clock_gate u_feed_gate (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gated_clk   (feed_clk)
+  );
+
+  always_ff @(posedge feed_clk) begin
     feed_bank <= word_table[read_ptr];
     feed_slot <= word_slot[read_ptr];
     feed_data <= word_data[read_ptr][32 * beat +: 32];

@@ -3,6 +3,7 @@
 module mlse_feed_scheduler (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  head_valid,
   input  logic [31:0]           head_window,
@@ -184,15 +185,33 @@ module mlse_feed_scheduler (
       end
     end
 
-    // Register the SRAM output before any logic. The register is not gated,
-    // because the prefetch buffers behind their own clock gates read it.
-    always_ff @(posedge clk) begin
+    // Register the SRAM output before any logic, only when a read returns.
+    // The prefetch buffers take the word in the cycle after.
+    logic return_clk;
+
+    mlse_clock_gate u_return_gate (
+      .clk         (clk),
+      .enable      (tag_ram[b].valid),
+      .test_enable (scan_en),
+      .gated_clk   (return_clk)
+    );
+
+    always_ff @(posedge return_clk) begin
       return_data[b] <= ram_rdata[b];
     end
   end
 
-  // Write data, shared by the four banks
-  always_ff @(posedge clk) begin
+  // Write data, shared by the four banks, taken only for a write
+  logic write_clk;
+
+  mlse_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     ram_wdata <= write_data;
   end
 

@@ -3,6 +3,7 @@
 module mlse_output_reorder (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic [7:0]       dec_valid,
   input  logic [7:0][63:0] dec_data,
@@ -111,12 +112,30 @@ module mlse_output_reorder (
       end
     end
 
-    always_ff @(posedge clk) begin
+    // Take write data only for a write, and the SRAM output only when a read
+    // of this bank returns
+    logic write_clk;
+    logic read_clk;
+
+    mlse_clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (write_hit[b]),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    mlse_clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (tag_ram.valid & (tag_ram.bank == b)),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
       ram_wdata[b] <= dec_data[tile];
     end
 
-    // Register the SRAM output before any logic
-    always_ff @(posedge clk) begin
+    always_ff @(posedge read_clk) begin
       read_data[b] <= ram_rdata[b];
     end
   end
@@ -164,9 +183,18 @@ module mlse_output_reorder (
   end
 
   // Window number of each reorder slot
-  always_ff @(posedge clk) begin
-    if (dispatch) begin
-      slot_window[dispatch_slot] <= dispatch_window;
+  for (genvar s = 0; s < 16; s++) begin : g_slot
+    logic slot_clk;
+
+    mlse_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (dispatch & (dispatch_slot == s)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_window[s] <= dispatch_window;
     end
   end
 

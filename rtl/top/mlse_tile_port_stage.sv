@@ -3,6 +3,7 @@
 module mlse_tile_port_stage (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        feed_valid_in,
   input  logic        feed_start_in,
@@ -37,10 +38,32 @@ module mlse_tile_port_stage (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Load bank, slot, data and table words only with their valid, since the
+  // tile reads them only then
+  logic feed_clk;
+  logic tbl_clk;
+
+  mlse_clock_gate u_feed_gate (
+    .clk         (clk),
+    .enable      (feed_valid_in),
+    .test_enable (scan_en),
+    .gated_clk   (feed_clk)
+  );
+
+  mlse_clock_gate u_tbl_gate (
+    .clk         (clk),
+    .enable      (tbl_valid_in),
+    .test_enable (scan_en),
+    .gated_clk   (tbl_clk)
+  );
+
+  always_ff @(posedge feed_clk) begin
     feed_bank <= feed_bank_in;
     feed_slot <= feed_slot_in;
     feed_data <= feed_data_in;
+  end
+
+  always_ff @(posedge tbl_clk) begin
     tbl_bank <= tbl_bank_in;
     tbl_addr <= tbl_addr_in;
     tbl_data <= tbl_data_in;

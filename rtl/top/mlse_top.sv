@@ -173,6 +173,7 @@ module mlse_top (
   mlse_feed_scheduler u_scheduler (
     .clk             (clk),
     .rst_n           (scheduler_rst_n),
+    .scan_en         (scan_en),
     .head_valid      (head_valid),
     .head_window     (head_window),
     .pop             (pop),
@@ -206,12 +207,13 @@ module mlse_top (
 
   for (genvar b = 0; b < 4; b++) begin : g_input_ram
     mlse_input_ram u_bank (
-      .clk   (clk),
-      .ce    (input_ce[b]),
-      .we    (input_we[b]),
-      .addr  (input_addr[b]),
-      .wdata (input_wdata),
-      .rdata (input_rdata[b])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (input_ce[b]),
+      .we      (input_we[b]),
+      .addr    (input_addr[b]),
+      .wdata   (input_wdata),
+      .rdata   (input_rdata[b])
     );
   end
 
@@ -320,6 +322,7 @@ module mlse_top (
     mlse_tile_port_stage u_stage (
       .clk           (clk),
       .rst_n         (channel_rst_n[t]),
+      .scan_en       (scan_en),
       .feed_valid_in (feed_valid[t]),
       .feed_start_in (feed_start[t]),
       .feed_bank_in  (feed_bank[t]),
@@ -515,6 +518,7 @@ module mlse_top (
   mlse_output_reorder u_output (
     .clk             (clk),
     .rst_n           (output_rst_n),
+    .scan_en         (scan_en),
     .dec_valid       (dec_valid),
     .dec_data        (dec_data),
     .dec_slot        (dec_slot),
@@ -537,12 +541,13 @@ module mlse_top (
 
   for (genvar b = 0; b < 2; b++) begin : g_reorder_ram
     mlse_reorder_ram u_bank (
-      .clk   (clk),
-      .ce    (reorder_ce[b]),
-      .we    (reorder_we[b]),
-      .addr  (reorder_addr[b]),
-      .wdata (reorder_wdata[b]),
-      .rdata (reorder_rdata[b])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (reorder_ce[b]),
+      .we      (reorder_we[b]),
+      .addr    (reorder_addr[b]),
+      .wdata   (reorder_wdata[b]),
+      .rdata   (reorder_rdata[b])
     );
   end
 
