@@ -49,6 +49,25 @@ proc snapshot {} {
 }
 
 report_slack
+
+# Recover thresholds, which changes masters alone, so that the wires and
+# their extraction stay
+if {$::env(ECO_STEP) eq "recover"} {
+    set swapped [dict create]
+    if {[env_var_exists_and_non_empty VT_RECOVER_MARGIN]} {
+        source $::env(FLOW_COMMON)/vt_recover.tcl
+    }
+    puts "eco: $mode changes buffers_added 0 cells_resized [dict size $swapped] cells_removed 0 cells_moved 0 nets_rerouted 0"
+    report_slack
+    if {[dict size $swapped] > 0} {
+        write_db $::env(ECO_OUT_DB)
+        if {$::env(ECO_IN_SPEF) ne $::env(ECO_OUT_SPEF)} {
+            file copy -force $::env(ECO_IN_SPEF) $::env(ECO_OUT_SPEF)
+        }
+        puts "eco: $mode wrote $::env(ECO_OUT_DB)"
+    }
+    exit
+}
 if {$::env(ECO_STEP) ne "repair"} exit
 
 # Take the fillers out, so that new and larger cells find room

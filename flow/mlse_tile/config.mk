@@ -145,3 +145,10 @@ ECO_SLEW_MARGIN = 0
 ECO_CAP_MARGIN = 0
 # Slowest buffer that DONT_USE leaves, for ends that hold repair leaves failing
 ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+# Threshold recovery keeps this much setup slack at every end, in ps, and
+# swaps in rounds that each want this much more on the cell's own pins.
+# The SLVT and LVT gates that hold most of the leakage stand on the longest
+# paths: at 28 ps, 617 gates went to RVT for 8.5% of the leakage at SS and
+# 4.4 ps of setup, and at 24 ps only five more.
+VT_RECOVER_MARGIN = 28
+VT_RECOVER_GUARDS = 60 30 15

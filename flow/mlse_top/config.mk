@@ -201,3 +201,7 @@ ECO_SLEW_MARGIN = 0
 ECO_CAP_MARGIN = 0
 # Slowest buffer that DONT_USE leaves, for ends that hold repair leaves failing
 ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+# Threshold recovery keeps this much setup slack at every end, in ps, and
+# swaps in rounds that each want this much more on the cell's own pins
+VT_RECOVER_MARGIN = 20
+VT_RECOVER_GUARDS = 60 30 15
