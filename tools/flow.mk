@@ -143,12 +143,14 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(FLOW_COMMON)/gds_pins.py
 # Post-route ECO
 # Setup and hold are repaired on the extracted layout in sessions of one
 # mode each: shift is timed, func and then shift are repaired, and func is
-# timed again. A changed layout becomes 6_1_fill.odb of the flow variant
+# timed again. Between the func and shift repairs, cells with setup slack to
+# spare take the RVT twin of their master. A changed layout becomes
+# 6_1_fill.odb of the flow variant
 # eco, which gets the stock final report and GDS. When the ECO changes
 # nothing, the routed files are passed on as they are.
 ECO_RESULTS := $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco
 ECO_LOGS := $(ORFS_WORK)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/eco
-ECO_SESSIONS := shift_time func_repair shift_repair func_time
+ECO_SESSIONS := shift_time func_repair func_recover shift_repair func_time
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
 
 # Record the changes of each repair, the router's violations, and the slack
@@ -171,9 +173,10 @@ endef
 # Stamp the ECO's inputs with its settings, which the level's config keeps
 # out of the environment, so that a change of them reruns the ECO alone
 ECO_SETTINGS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_INPUT_HOLD_EXTRA ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOLD_BUFFER \
-  ECO_HOLD_ARGS
+  ECO_HOLD_ARGS VT_RECOVER_MARGIN VT_RECOVER_GUARDS
 ECO_ENV = $(foreach name,$(ECO_SETTINGS),$(name)="$($(name))")
-ECO_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(FLOW_COMMON)/eco.tcl constraints/$(LEVEL)_shift.sdc
+ECO_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(FLOW_COMMON)/eco.tcl $(FLOW_COMMON)/vt_recover.tcl \
+  constraints/$(LEVEL)_shift.sdc
 
 $(STAMPS)/eco.sum: $(ECO_INPUTS) FORCE
 	@mkdir -p $(@D)
@@ -193,7 +196,7 @@ $(ECO_RESULTS)/eco.txt: $(STAMPS)/eco.sum
 	    $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_COMMON)/eco.tcl RUN_LOG_NAME_STEM=eco_$$session \
 	    > $(ECO_LOGS)/eco_$$session.make.log 2>&1 || { tail -30 $(ECO_LOGS)/eco_$$session.make.log; exit 1; }; \
 	  grep "^eco: $$mode [a-z]* setup_ps\|^eco: $$mode changes" $(ECO_LOGS)/eco_$$session.log; \
-	  if [ $$step = repair ] && [ -f $(ECO_RESULTS)/eco_$$mode.odb ]; then \
+	  if [ $$step != time ] && [ -f $(ECO_RESULTS)/eco_$$mode.odb ]; then \
 	    db=$(ECO_RESULTS)/eco_$$mode.odb; spef=$(ECO_RESULTS)/eco_$$mode.spef; \
 	  fi; \
 	done; \
