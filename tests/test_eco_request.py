@@ -5,6 +5,7 @@ import shutil
 import subprocess
 import sys
 import tempfile
+import tomllib
 import unittest
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -124,6 +125,29 @@ class EcoDesigns(unittest.TestCase):
         result = subprocess.run([sys.executable, DESIGNS, "--check", "--root", root], capture_output=True, text=True)
         self.assertEqual(result.returncode, 1)
         self.assertIn("eco_tile_wait_for_start.toml differs", result.stdout)
+
+    def test_missing_grade_file_fails(self):
+        root = tempfile.mkdtemp()
+        self.addCleanup(shutil.rmtree, root)
+        for name in ("design.json", "designs", "signoff", "eco"):
+            source = os.path.join(ROOT, name)
+            if os.path.isdir(source):
+                shutil.copytree(source, os.path.join(root, name))
+            else:
+                shutil.copy(source, os.path.join(root, name))
+        os.remove(os.path.join(root, "signoff", "eco_top_status_overflow_1250.toml"))
+        result = subprocess.run([sys.executable, DESIGNS, "--check", "--root", root], capture_output=True, text=True)
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("signoff/eco_top_status_overflow_1250.toml differs", result.stdout)
+
+    def test_grade_files_judge_the_grade_build(self):
+        for name, level in (("tile_wait_for_start", "mlse_tile"), ("top_status_overflow", "mlse_top")):
+            with open(os.path.join(ROOT, "signoff", f"eco_{name}_1250.toml"), "rb") as handle:
+                config = tomllib.load(handle)
+            self.assertEqual(config["design"], f"designs/eco_{name}_1250.json")
+            self.assertEqual(config["files"]["def"], f"build/g1250/{level}/eco/{name}/final.def")
+            self.assertEqual(config["frozen"]["start"], f"build/g1250/{level}/final.def")
+            self.assertTrue(all(mode["vars"]["CLK_PERIOD_PS"] == "800" for mode in config["mode"]))
 
 
 if __name__ == "__main__":

@@ -25,3 +25,27 @@ this RTL. Before any layout, ``make -f tools/eco.mk ECO=tile_wait_for_start
 BASE_NETLIST=BUILD/mlse_tile/final.v EQ_OUT=DIR eco_dryrun`` proves the change
 on the base netlist with new cells. With the A2 and B2 pins of
 ``started_set`` swapped, or against the released RTL, the proof fails.
+
+On the 1.25 GHz grade (``GRADE=1250``) the request names the same register
+pins, and the layout step maps its cells onto the spares of that grade's
+base, ``BUILD/g1250/mlse_tile/final.odb``. The dry run patches that base, but
+its proof ends with no answer (exit 2) after about 45 s, as does the same
+proof of the unchanged base against the released RTL, so the grade's
+``meco_equiv`` is not expected to pass as it stands.
+
+Directed test
+-------------
+
+``test/tile_wait_for_start_tb.sv`` drives the tile's feed and table ports with
+the windows and tables of ``tests/cases``. It sends a window's worth of beats
+without a start after the first reset, then two windows back to back, then
+resets the tile 16 beats into a window and sends the rest of its beats without
+a start, then a window on the other table bank. It fails on any word that
+comes while no window is started, and checks the words of the three windows
+against the model's. ``make -f tools/eco.mk ECO=tile_wait_for_start meco_sim``
+runs it on this RTL and on the ECO'd netlist (``ECO_NETLIST``, by default the
+metal-only flow's ``BUILD/mlse_tile/eco/tile_wait_for_start/final.v``). The
+run fails on the released RTL (``ECO_SIM_DESIGN=released``), on the base
+netlist and on the dry run's netlist with the A2 and B2 pins of
+``started_set`` swapped. ``make tile_meco_sim ECO=tile_wait_for_start`` runs
+both on the metal-only flow's netlist of the grade that ``GRADE`` selects.

@@ -29,14 +29,13 @@ kind = "INV"
 A = "pin:u_bridge.held_wdata[5]$_DFFE_PP_/QN"
 Y = "new:clear_data"
 
-# The STATUS write strobe (_30092_/Y) and the inverted STATUS access
-# (_29498_/Y) are synthesized nets of the release 1.2 top. Find them again
-# on any other base.
+# The STATUS write strobe is a synthesized net, so it is named by function
+# and found in the base netlist
 [[cell]]
 name = "overflowed_hold"
 kind = "AOI21"
 [cell.pins]
-A1 = "pin:_30092_/Y"
+A1 = "pin:@status_write"
 A2 = "new:clear_data"
 B = "new:overflowed_n"
 Y = "new:overflowed_hold"
@@ -58,6 +57,20 @@ A = "pin:u_reset.regs_rst_n$_DFF_P_/QN"
 B = "new:overflowed_idle"
 Y = "new:overflowed_next"
 
+# Inverted STATUS access, an OR2 made of the AO22 with A2 and B2 tied high.
+# Synthesis may build it from two nets and keep neither their OR nor its
+# complement, so the request takes it as two terms. Where one net of the
+# base carries it, the second term is tied low.
+[[cell]]
+name = "status_access_n"
+kind = "AO22"
+[cell.pins]
+A1 = "pin:@status_access_n.0"
+A2 = "tie:1"
+B1 = "pin:@status_access_n.1"
+B2 = "tie:1"
+Y = "new:status_access_n"
+
 # Read data bit 5 on a STATUS access
 [[cell]]
 name = "rdata5_base_n"
@@ -70,7 +83,7 @@ Y = "new:rdata5_base_n"
 name = "rdata5_merge"
 kind = "OAI21"
 [cell.pins]
-A1 = "pin:_29498_/Y"
+A1 = "new:status_access_n"
 A2 = "new:overflowed_n"
 B = "new:rdata5_base_n"
 Y = "new:rdata5_next"

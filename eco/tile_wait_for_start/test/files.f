@@ -1,0 +1,1 @@
+tile_wait_for_start_tb.sv

@@ -1,0 +1,1 @@
+top_status_overflow_tb.sv
