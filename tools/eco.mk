@@ -6,7 +6,8 @@ ECO_DIR ?= eco/$(ECO)
 ECO_REQUEST := $(ECO_DIR)/request.toml
 ifeq ($(strip $(ECO)$(filter-out eco/,$(ECO_DIR))),)
   $(error usage: make -f tools/eco.mk ECO=REQUEST BASE_NETLIST=FINAL.v EQ_OUT=DIR [SPARES=MAP.tsv] eco_dryrun, \
-    or ECO=REQUEST PROVE_NETLIST=ECO_FINAL.v EQ_OUT=DIR eco_prove)
+    or ECO=REQUEST PROVE_NETLIST=ECO_FINAL.v EQ_OUT=DIR eco_prove, \
+    or ECO=REQUEST [ECO_NETLIST=ECO_FINAL.v] [ECO_SIM_OUT=DIR] meco_sim)
 endif
 
 # Level and changed RTL files of the request
@@ -51,7 +52,7 @@ space := $(subst ,, )
 
 .PHONY: eco_patch eco_prove eco_dryrun
 
-# Patch the base netlist
+# Patch the base netlist, with the request's nets by function found in it
 eco_patch:
 	@if [ -z "$(BASE_NETLIST)" ] || [ -z "$(EQ_OUT)" ]; then echo "[eco] BASE_NETLIST and EQ_OUT are needed"; exit 1; fi
 	@if [ -n "$(ECO_UNMATCHED)" ]; then echo "[eco] $(ECO_REQUEST) replaces no released file as $(ECO_UNMATCHED)"; exit 1; fi
@@ -59,7 +60,9 @@ eco_patch:
 	@echo "[eco] $(ECO_DIR) on $(BASE_NETLIST), level $(LEVEL)"
 	@libs="$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')"; \
 	[ -n "$$libs" ] || { echo "[eco] no libraries for $(LEVEL)"; exit 1; }; \
-	python3 scripts/eco_netlist.py $(ECO_DIR) $(BASE_NETLIST) -o $(EQ_OUT)/patched.v --lib $$libs \
+	python3 scripts/eco_request.py $(ECO_REQUEST) --level $(LEVEL) --base $(BASE_NETLIST) --lib $$libs \
+	  --resolved $(EQ_OUT)/request.toml 2>&1 | tee $(EQ_OUT)/request.log; [ $${PIPESTATUS[0]} = 0 ] || exit 1; \
+	python3 scripts/eco_netlist.py $(EQ_OUT)/request.toml $(BASE_NETLIST) -o $(EQ_OUT)/patched.v --lib $$libs \
 	  $(if $(SPARES),--spares $(SPARES)) | tee $(EQ_OUT)/patch.log; exit $${PIPESTATUS[0]}
 
 # Prove a netlist equal to the changed RTL, with scan_en held at 0 and the
@@ -107,3 +110,73 @@ eco_prove:
 eco_dryrun: PROVE_NETLIST = $(EQ_OUT)/patched.v
 eco_dryrun: eco_patch
 	$(eco_prove_recipe)
+
+# Directed test of the request, kept in eco/NAME/test/ with its file list,
+# on the changed RTL and on the ECO'd netlist of the metal-only flow. The
+# netlist runs from X with the kit's cell models and no timing.
+# ECO_SIM_DESIGN=released runs the RTL test on the released files instead,
+# and ECO_NETLIST=BUILD/LEVEL/final.v the netlist test on the base.
+ECO_TEST_DIR := $(abspath $(ECO_DIR)/test)
+ECO_TEST_TOP := $(ECO)_tb
+ECO_NETLIST ?= $(GRADE_BUILD)/$(LEVEL)/eco/$(ECO)/final.v
+ECO_SIM_OUT ?= $(GRADE_BUILD)/$(LEVEL)/eco/$(ECO)/sim
+ECO_SIM_DESIGN ?= changed
+ECO_SIM_THREADS ?= 2
+POPPY := $(shell command -v poppy)
+PLATFORM_HOME := $(FLOW_HOME)/platforms/$(PLATFORM)
+ECO_CELLS := $(abspath $(ECO_SIM_OUT))/cells
+
+# The top's test runs the tiles and the SRAM models beside it. Its netlist
+# run takes the routed tile that the base was built with.
+SRAM_MODELS := $(abspath $(wildcard models/*.sv))
+ECO_SIM_TILE ?= $(GRADE_BUILD)/mlse_tile/final.v
+ECO_SIM_RTL_mlse_tile :=
+ECO_SIM_NETLIST_mlse_tile :=
+ECO_SIM_RTL_mlse_top := $(sort $(abspath $(wildcard rtl/tile/*.sv))) $(SRAM_MODELS)
+ECO_SIM_NETLIST_mlse_top := $(abspath $(ECO_SIM_TILE)) $(SRAM_MODELS)
+ECO_SIM_SOURCES_changed := $(ECO_SOURCES)
+ECO_SIM_SOURCES_released := $(VERILOG_FILES)
+ifeq ($(filter changed released,$(ECO_SIM_DESIGN)),)
+  $(error ECO_SIM_DESIGN is changed or released, not '$(ECO_SIM_DESIGN)')
+endif
+
+.PHONY: meco_sim meco_sim_rtl meco_sim_netlist eco_cells
+
+# Cell models of every threshold voltage, with the kit's primitives once
+eco_cells:
+	@rm -rf $(ECO_CELLS) && mkdir -p $(ECO_CELLS)
+	@sed -n '/^primitive/,/^endprimitive/p' $(PLATFORM_HOME)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v \
+	  | awk '/^primitive/ {keep = !seen[$$2]++} keep' > $(ECO_CELLS)/cells_0_primitives.v
+	@for vt in R L SL; do for model in $(PLATFORM_HOME)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v; do \
+	  sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" -e '/^primitive/,/^endprimitive/d' $$model \
+	    > $(ECO_CELLS)/cells_$${vt}_$$(basename $$model) || exit 1; \
+	done; done
+
+# Run the test on a design: run name, design files, simulator options
+define eco_sim_run
+	@[ -f $(ECO_TEST_DIR)/files.f ] || { echo "[eco sim] no test in $(ECO_TEST_DIR)"; exit 1; }
+	@for file in $(2); do [ -f $$file ] || { echo "[eco sim] no file $$file"; exit 1; }; done
+	@rm -rf $(abspath $(ECO_SIM_OUT))/$(1) && mkdir -p $(abspath $(ECO_SIM_OUT))/$(1)
+	@echo "[eco sim] $(ECO) on $(1): $(words $(2)) design files"
+	@log=$(abspath $(ECO_SIM_OUT))/$(1).log; start=$$(date +%s); \
+	(cd $(abspath $(ECO_SIM_OUT))/$(1) && timeout 1800 $(POPPY) sim $(ECO_CELLS)/cells_*.v $(2) \
+	  -F $(ECO_TEST_DIR)/files.f --top $(ECO_TEST_TOP) $(3) --seed 1 --threads 1 \
+	  --build-threads $(ECO_SIM_THREADS) +cases=$(abspath tests/cases)) > $$log 2>&1; status=$$?; \
+	grep "^eco test:" $$log | tail -40; \
+	echo "[eco sim] $(ECO) on $(1): exit $$status in $$(( $$(date +%s) - start )) s, log $$log"; \
+	[ $$status = 0 ] && grep -q "^eco test: PASS" $$log || { echo "[eco sim] $(ECO) on $(1): FAIL"; exit 1; }
+endef
+
+meco_sim_rtl: eco_cells
+	$(call eco_sim_run,rtl_$(ECO_SIM_DESIGN),$(ECO_SIM_SOURCES_$(ECO_SIM_DESIGN)) $(ECO_SIM_RTL_$(LEVEL)),)
+
+meco_sim_netlist: eco_cells
+	$(call eco_sim_run,netlist,$(abspath $(ECO_NETLIST)) $(ECO_SIM_NETLIST_$(LEVEL)),-nospecify)
+
+# Both runs, each even when the other fails
+meco_sim:
+	@status=0; \
+	for target in meco_sim_rtl meco_sim_netlist; do \
+	  $(MAKE) --no-print-directory -f tools/eco.mk ECO=$(ECO) $$target || status=1; \
+	done; \
+	exit $$status

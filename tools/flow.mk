@@ -478,13 +478,16 @@ buffer_account: $(REAL)/final.def
 
 
 # Metal-only ECO on the routed level
-# ECO names a request in eco/. The routed database of the product build is
-# the base, taken as it stands and never rebuilt here: the request's cells are mapped onto its free spares and wired,
-# the touched nets rerouted, and the result becomes 6_1_fill.odb of the flow
-# variant meco_ECO, which gets the stock final report and GDS. Nothing is
-# placed, moved or resized. The flow's own checks and the proof of the
-# ECO'd netlist against the changed RTL follow, and meco_signoff signs the
-# ECO'd layout off with its own output folder.
+# ECO names a request in eco/. The routed database of the grade's build is
+# the base, taken as it stands and never rebuilt here: the request's nets
+# named by function are found in its netlist, its cells are mapped onto the
+# base's own free spares and wired, the touched nets rerouted, and the
+# result becomes 6_1_fill.odb of the flow variant meco_ECO, which gets the
+# stock final report and GDS. Nothing is placed, moved or resized. The
+# flow's own checks and the proof of the ECO'd netlist against the changed
+# RTL follow. meco_sim runs the request's directed test on the ECO'd
+# netlist, and meco_signoff signs the ECO'd layout off with the grade's own
+# configuration and output folder.
 ECO ?=
 MECO_VARIANT = meco_$(ECO)
 MECO_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(MECO_VARIANT)
@@ -495,7 +498,7 @@ MECO_REQUEST = eco/$(ECO)/request.toml
 MECO_SIGNOFF_GROUPS ?= logic,timing,layout,decks,lock,levels
 MECO_STEPS = meco_layout meco_checks meco_synth meco_equiv meco_record
 
-.PHONY: meco meco_request $(MECO_STEPS) meco_signoff
+.PHONY: meco meco_request $(MECO_STEPS) meco_sim meco_signoff
 meco:
 	@for step in $(MECO_STEPS); do \
 	  $(MAKE) --no-print-directory -f tools/flow.mk LEVEL=$(LEVEL) ECO=$(ECO) $$step || exit 1; \
@@ -503,14 +506,18 @@ meco:
 
 meco_request:
 	@[ -n "$(ECO)" ] && [ -f $(MECO_REQUEST) ] || { echo "[meco] ECO must name a request in eco/"; exit 1; }
-	@[ "$(GRADE)" = 1125 ] || { echo "[meco] the ECO runs on the product's base (GRADE=1125)"; exit 1; }
 	@python3 scripts/eco_request.py $(MECO_REQUEST) --level $(LEVEL)
 
 meco_layout: meco_request
-	@[ -f $(REAL)/final.odb ] && [ -f $(REAL)/final.gds ] || { echo "[meco] no routed base in $(BUILD)"; exit 1; }
+	@[ -f $(REAL)/final.odb ] && [ -f $(REAL)/final.gds ] && [ -f $(REAL)/final.v ] \
+	  || { echo "[meco] no routed base in $(BUILD)"; exit 1; }
 	@echo "[meco] $(LEVEL) ECO $(ECO) on $(BUILD)/final.odb"
 	@rm -rf $(MECO_RESULTS) $(MECO_LOGS) $(MECO_DIR) && mkdir -p $(MECO_RESULTS) $(MECO_LOGS) $(MECO_DIR)/reports
-	@python3 scripts/eco_request.py $(MECO_REQUEST) --level $(LEVEL) --tcl $(MECO_DIR)/request.tcl
+	@libs="$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')"; \
+	[ -n "$$libs" ] || { echo "[meco] no libraries for $(LEVEL)"; exit 1; }; \
+	python3 scripts/eco_request.py $(MECO_REQUEST) --level $(LEVEL) --base $(REAL)/final.v --lib $$libs \
+	  --tcl $(MECO_DIR)/request.tcl --resolved $(MECO_DIR)/request.toml 2>&1 | tee $(MECO_DIR)/request.log; \
+	exit $${PIPESTATUS[0]}
 	@start=$$(date +%s); \
 	ECO_BASE_DB=$(REAL)/final.odb ECO_REQUEST_TCL=$(MECO_DIR)/request.tcl ECO_OUT_DB=$(MECO_RESULTS)/6_1_fill.odb \
 	  $(MECO_ORFS) run RUN_SCRIPT=$(FLOW_COMMON)/eco_metal.tcl RUN_LOG_NAME_STEM=meco \
@@ -589,9 +596,17 @@ meco_record:
 	  END { if (n != 2 || bad) { print "[meco] FAIL: negative or missing slack after the ECO"; exit 1 } \
 	  print "[meco] setup and hold not negative in either mode" }' $(MECO_DIR)/record.txt
 
-# Sign-off of the ECO'd layout in its own folder. The request changes the
-# function, so the bench and the groups that run it are left out, and with
-# them goals, whose figure at the top is the bench's.
+# Directed test of the request on its RTL and on the ECO'd netlist
+meco_sim: meco_request
+	@[ -f $(MECO_DIR)/final.v ] || { echo "[meco] no ECO'd netlist $(MECO_DIR)/final.v; run meco_layout first"; exit 1; }
+	@$(MAKE) --no-print-directory -f tools/eco.mk ECO=$(ECO) ECO_NETLIST=$(MECO_DIR)/final.v \
+	  ECO_SIM_OUT=$(MECO_DIR)/sim meco_sim
+
+# Sign-off of the ECO'd layout in its own folder, with the grade's
+# configuration. The request changes the function, so the bench and the
+# groups that run it are left out, and with them goals, whose figure at the
+# top is the bench's.
+MECO_SIGNOFF_NAME = eco_$(ECO)$(GRADE_SUFFIX)
 meco_signoff: meco_request
-	signoff run signoff/eco_$(ECO).toml --only $(MECO_SIGNOFF_GROUPS) -j $(NUM_CORES) \
-	  --out build/signoff/eco_$(ECO) $(SIGNOFF_ARGS)
+	signoff run signoff/$(MECO_SIGNOFF_NAME).toml --only $(MECO_SIGNOFF_GROUPS) -j $(NUM_CORES) \
+	  --out build/signoff/$(MECO_SIGNOFF_NAME) $(SIGNOFF_ARGS)
