@@ -57,35 +57,35 @@ A = "pin:u_reset.regs_rst_n$_DFF_P_/QN"
 B = "new:overflowed_idle"
 Y = "new:overflowed_next"
 
-# Inverted STATUS access, an OR2 made of the AO22 with A2 and B2 tied high.
+# STATUS access, the NOR of two terms whose OR is the inverted access.
 # Synthesis may build it from two nets and keep neither their OR nor its
 # complement, so the request takes it as two terms. Where one net of the
 # base carries it, the second term is tied low.
 [[cell]]
-name = "status_access_n"
-kind = "AO22"
+name = "status_access"
+kind = "NOR2"
 [cell.pins]
-A1 = "pin:@status_access_n.0"
-A2 = "tie:1"
-B1 = "pin:@status_access_n.1"
-B2 = "tie:1"
-Y = "new:status_access_n"
+A = "pin:@status_access_n.0"
+B = "pin:@status_access_n.1"
+Y = "new:status_access"
 
-# Read data bit 5 on a STATUS access
 [[cell]]
-name = "rdata5_base_n"
+name = "overflowed_true"
 kind = "INV"
 [cell.pins]
-A = "pin:u_bridge.held_rdata[5]$_SDFFE_PP0P_/D"
-Y = "new:rdata5_base_n"
+A = "new:overflowed_n"
+Y = "new:overflowed"
 
+# Read data bit 5 on a STATUS access. The base read data, which arrives
+# last, passes the AO22 alone, with B2 tied high.
 [[cell]]
 name = "rdata5_merge"
-kind = "OAI21"
+kind = "AO22"
 [cell.pins]
-A1 = "new:status_access_n"
-A2 = "new:overflowed_n"
-B = "new:rdata5_base_n"
+A1 = "new:status_access"
+A2 = "new:overflowed"
+B1 = "pin:u_bridge.held_rdata[5]$_SDFFE_PP0P_/D"
+B2 = "tie:1"
 Y = "new:rdata5_next"
 
 [[reconnect]]
