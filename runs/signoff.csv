@@ -7,8 +7,8 @@ mlse_tile,excepted_endpoints,0
 mlse_tile,exceptions,2
 mlse_tile,hold_slack_ns,0.017517
 mlse_tile,period_ns,0.889
-mlse_tile,power_mw,11.3914
-mlse_tile,setup_slack_ns,0.039464
+mlse_tile,power_mw,11.3736
+mlse_tile,setup_slack_ns,0.036717
 mlse_tile,synth_cells,17418
 mlse_tile,timed_endpoints,17610
 mlse_tile,wire_length_um,102378
@@ -20,36 +20,36 @@ mlse_tile_1250,excepted_endpoints,0
 mlse_tile_1250,exceptions,2
 mlse_tile_1250,hold_slack_ns,0.019036
 mlse_tile_1250,period_ns,0.8
-mlse_tile_1250,power_mw,13.1987
-mlse_tile_1250,setup_slack_ns,0.033101
+mlse_tile_1250,power_mw,13.1749
+mlse_tile_1250,setup_slack_ns,0.033103
 mlse_tile_1250,synth_cells,17595
 mlse_tile_1250,timed_endpoints,17610
 mlse_tile_1250,wire_length_um,105764
 mlse_top,bench_decided_per_cycle,7
-mlse_top,cell_area_um2,6287.04
+mlse_top,cell_area_um2,6375.79
 mlse_top,core_area_um2,82081.2
 mlse_top,die_area_um2,83344.6
 mlse_top,excepted_endpoints,2028
 mlse_top,exceptions,18
-mlse_top,hold_slack_ns,0.007542
+mlse_top,hold_slack_ns,0.00705
 mlse_top,max_delays_ns,0.889
 mlse_top,period_ns,0.889
-mlse_top,power_mw,136.027
-mlse_top,setup_slack_ns,0.041871
-mlse_top,synth_cells,25498
-mlse_top,timed_endpoints,42132
-mlse_top,wire_length_um,523883
+mlse_top,power_mw,117.756
+mlse_top,setup_slack_ns,0.028134
+mlse_top,synth_cells,25468
+mlse_top,timed_endpoints,42242
+mlse_top,wire_length_um,534723
 mlse_top_1250,bench_decided_per_cycle,7
-mlse_top_1250,cell_area_um2,6463.12
+mlse_top_1250,cell_area_um2,6640.67
 mlse_top_1250,core_area_um2,82081.2
 mlse_top_1250,die_area_um2,83344.6
 mlse_top_1250,excepted_endpoints,2028
 mlse_top_1250,exceptions,18
-mlse_top_1250,hold_slack_ns,0.007124
+mlse_top_1250,hold_slack_ns,0.007795
 mlse_top_1250,max_delays_ns,0.8
 mlse_top_1250,period_ns,0.8
-mlse_top_1250,power_mw,153.898
-mlse_top_1250,setup_slack_ns,0.020972
-mlse_top_1250,synth_cells,25955
-mlse_top_1250,timed_endpoints,42132
-mlse_top_1250,wire_length_um,539521
+mlse_top_1250,power_mw,133.429
+mlse_top_1250,setup_slack_ns,0.003331
+mlse_top_1250,synth_cells,25725
+mlse_top_1250,timed_endpoints,42242
+mlse_top_1250,wire_length_um,528396
