@@ -238,17 +238,29 @@ Clocks, resets and scan
 
 ``clk`` clocks every register of the top and the tiles except the
 ``reg_clk`` half of the register bridge. The top's clock tree balances its
-registers, the six SRAM clock pins and the eight tile clock pins, each tile
+registers, the six SRAM clock gates and the eight tile clock pins, each tile
 pin taken as a sink that is early by the tile's own insertion delay.
 
 Each reset enters through a two-flop synchronizer in its own domain and is
 then distributed through registered copies, so that no reset net has a fanout
 of more than a few hundred. Every other register has a synchronous reset,
 because ASAP7 scan flops have no asynchronous reset. Every clock gate is an
-ICG cell behind a wrapper with its test enable on ``scan_en``, and it is
-forced open while its domain's reset is asserted, so that the registers behind
-it take their reset values. Registers behind a clock gate read no input port
-directly.
+ICG cell behind a wrapper with its test enable on ``scan_en``. A gate whose
+registers have a reset is forced open while its domain's reset is asserted,
+so that they take their reset values. Registers behind a clock gate read no
+input port directly.
+
+Registers that a consumer reads only with a valid load only with it, behind
+a clock gate. In the top these are the SRAM read words (on the read's tag
+one cycle after the access), the shared and the reorder write data (on a
+write), the reorder read data (on a read of its bank), each lane's feed
+register (on a beat, one cycle in four at the full input rate) and the
+feed and table registers beside each tile (on their valid), and each reorder
+slot's window number (on a dispatch to the slot). None of these has a reset,
+and every consumer reads them with the valid or tag that loads them, so the
+function at the ports is unchanged in every cycle. In the tile the table's
+entries load only on a write, and the path metrics and survivors only on a
+valid sample.
 
 Scan flops are swapped in after the floorplan, and chains are stitched by
 location after a first global placement. Each tile has two balanced chains.
@@ -279,7 +291,13 @@ Memories
 
 Every SRAM is single-ported with a read latency of one cycle, and its output
 is registered before any logic. The SRAMs sit behind wrappers
-(``mlse_input_ram``, ``mlse_reorder_ram``). The kit ships no model of the
+(``mlse_input_ram``, ``mlse_reorder_ram``), each with a clock gate on the
+macro's enable, so that an SRAM is clocked only in the cycles that access
+it. At the full input rate each input bank is accessed in one cycle of four
+(half a write and half a read each cycle over four banks) and each reorder
+bank in about one of five. Because the clock stops while the enable is low,
+the output holds the last word read, where an ungated macro's model gives an
+unknown value after an idle cycle. The kit ships no model of the
 128x64 macro, so the project keeps its own models of both macros in
 ``models/``. The SRAMs have only a typical timing view, so they are timed with
 a 10% derate, and figures that rest on them are estimates.

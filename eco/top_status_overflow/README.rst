@@ -9,8 +9,8 @@ host that tunes its input rate in the lab needs to know which, so this is the
 kind of register change asked for after tape-out. It is a rehearsal of the
 metal-only flow: the released RTL and documents stay as they are.
 
-It takes a spare DFF and eight gates: two AOI21, two NOR2, two INV, an AO22
-and an OAI21. The event is the input writer's registered ``drop_event`` with
+It takes a spare DFF and eight gates: two AOI21, three NOR2, two INV and an
+AO22. The event is the input writer's registered ``drop_event`` with
 either ``discard_events`` bit, since a restart drops no beat in the cycle of
 its discard. The flag joins the read data at the D pin of
 ``u_bridge.held_rdata[5]``, which moves to the new net.
@@ -18,10 +18,11 @@ its discard. The flag joins the read data at the D pin of
 No register pin carries the STATUS write strobe or the inverted STATUS
 access, so the request names them by function. The strobe is
 ``pin:@status_write``. The inverted access is taken as the OR of two terms,
-``pin:@status_access_n.0`` and ``pin:@status_access_n.1``, in the AO22 with
-its A2 and B2 pins tied high, because the new release's synthesis builds it
-from two nets (the access with the low address nibble, and the high address
-byte) and keeps neither their OR nor its complement. ``scripts/eco_request.py``
+``pin:@status_access_n.0`` and ``pin:@status_access_n.1``, whose NOR2 gives
+the access, because the new release's synthesis builds it from two nets (the
+access with the low address nibble, and the high address byte) and keeps
+neither their OR nor its complement. The base read data of bit 5, which
+arrives last, passes the AO22 alone, with its B2 pin tied high. ``scripts/eco_request.py``
 finds the nets in the base netlist through ``scripts/eco_nets.py`` before it
 writes the request for the layout step. The script evaluates every net that
 is a function of the bridge's held address and write registers, its request
@@ -57,14 +58,11 @@ clears, and bits 0 to 4 of ``u_bridge.held_rdata``).
 Before any layout, ``make -f tools/eco.mk ECO=top_status_overflow
 BASE_NETLIST=BUILD/mlse_top/final.v EQ_OUT=DIR eco_dryrun`` proves the change
 on the base netlist with new cells. It passes on the three bases of the
-table, each against the RTL that it was built from. With the A2 and B pins of
-``rdata5_merge`` swapped, or with B2 of the AO22 tied low on the new
-release's product top, the proof fails. On the release 1.2 product base, the
-request as it stood before the AO22 (eight cells, with the inverted access on
-``_29498_/Y``) was mapped by ``make top_meco ECO=top_status_overflow`` onto
-spares of five groups, with 21 nets rerouted and the ECO'd netlist proved
-equal to this RTL. The metal-only flow has not yet run the request with the
-AO22.
+table, each against the RTL that it was built from. With the A1 and B1 pins
+of ``rdata5_merge`` swapped, the proof on the product base of this release
+ended undecided after 326 s, which the flow counts as a failure.
+The metal-only flow ran the request on the bases of this release
+(``r23_eco_rehearsal``).
 
 Directed test
 -------------
@@ -80,6 +78,6 @@ ECO'd netlist (``ECO_NETLIST``, by default the metal-only flow's
 ``BUILD/mlse_top/eco/top_status_overflow/final.v``) with the routed tiles
 (``ECO_SIM_TILE``). The run fails on the released RTL
 (``ECO_SIM_DESIGN=released``), on the base netlist and on the dry run's netlist
-with the A2 and B pins of ``rdata5_merge`` swapped. ``make top_meco_sim
+with two pins of ``rdata5_merge`` swapped. ``make top_meco_sim
 ECO=top_status_overflow`` runs both on the metal-only flow's netlist of the
 grade that ``GRADE`` selects.
