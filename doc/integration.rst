@@ -11,9 +11,10 @@ scan ports to the chip's test controller. The ports and registers are
 specified in the MLSE block interface, and the algorithm, floorplan and
 clocking in the MLSE block specification.
 
-The measured figures come from the signed-off layouts of both levels in run
-``r19_release_1_2``, which ``runs/`` describes. Every table names its run, so
-that its figures can be replaced from a later rebuild.
+The measured figures come from the signed-off layouts of both levels of
+release 1.3 in run ``r24_release_1_3``, which ``runs/`` describes. Every table
+names its run, so that its figures can be replaced from a later rebuild, and
+a figure that an earlier run measured names that run.
 
 Hand-off views
 --------------
@@ -51,13 +52,55 @@ product's unless they say otherwise.
        (``LEVEL_spares.tsv``)
 
 The views are written after the post-route ECO, which times the routed
-layout on its extracted wires and repairs only the ends that miss their
-margin. In the tile it changed nothing. In the top it added 122 buffers,
-resized 8 cells and rerouted 223 nets, which took hold at FF from -0.9 ps
-to +9.6 ps on the layout flow's extraction. Of these buffers, 83 give the
-paths from the input ports 10 ps of hold beyond the margin, 77 of them on
-the sample input, because flat timing reads those paths lower than the top
-alone (``r19_release_1_2``, with the stage described in ``r08_eco_stage``).
+layout on its extracted wires in two steps. The repair changes only the ends
+that miss their margin. The threshold recovery then takes SLVT and LVT gates
+whose paths keep more setup slack than a margin (28 ps in the tile, 20 ps in
+the top) to their RVT twins. These have the same footprint and pins, so
+nothing is placed or routed again. Clock tree cells, registers and cells on
+port paths keep their masters. The figures below are on the layout flow's
+extraction, with the hold worst over both modes and corners and the setup of
+the ``func`` mode at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile
+     - top
+     - grade's tile
+     - grade's top
+     - run
+   * - repair: buffers added, cells resized, nets rerouted
+     - none
+     - 110, 12, 218
+     - none
+     - 253, 4 (and 2 cells moved in each mode), 417
+     - ``r24_release_1_3``
+   * - worst hold before and after the repair (ps)
+     - +17.4, +17.4
+     - -4.9, +9.5
+     - +19.6, +19.6
+     - -3.8, +9.4
+     - ``r24_release_1_3``
+   * - recovery: gates taken to RVT
+     - 617
+     - 1,884
+     - 657
+     - none
+     - ``r24_release_1_3``
+   * - setup before and after the recovery (ps)
+     - +32.5, +28.1
+     - +31.2, +20.3
+     - +21.5, +21.5
+     - +9.4, +9.4
+     - ``r24_release_1_3``
+
+Of the top's buffers, 88 give the paths from the input ports 10 ps of hold
+beyond the margin, 80 of them on the sample input, because flat timing
+reads those paths lower than the top alone. The grade's top starts under
+the recovery's margin, and every swap that the recovery tried touched a path
+under it, so it keeps all its cells. The stages are described in
+``r08_eco_stage`` and ``r22_power_recovery``.
 
 Outline and pins
 ----------------
@@ -75,19 +118,19 @@ and the tiles and SRAMs are fixed macros inside the core.
      - run
    * - die
      - 240.408 x 346.680 um (83,345 um2)
-     - ``r19_release_1_2``
+     - ``r24_release_1_3``
    * - core
      - 238.248 x 344.520 um
-     - ``r19_release_1_2``
+     - ``r24_release_1_3``
    * - channels between tiles
      - 9.94 um
-     - ``r19_release_1_2``
+     - ``r24_release_1_3``
    * - placed cells
-     - 36,232 in the top and 20,503 in each tile, 200,256 in all
-     - ``r19_release_1_2``
+     - 36,196 in the top and 20,503 in each tile, 200,220 in all
+     - ``r24_release_1_3``
    * - logic cells of both levels, buffers and ties aside
-     - 164,812
-     - ``r19_release_1_2``
+     - 164,782
+     - ``r24_release_1_3``
 
 Pins sit on three edges. The sample input enters through the middle channel
 of the west tile column and the decision output leaves through the middle
@@ -109,22 +152,22 @@ change with a rebuild. Take the exact places from the hand-off LEF.
      - ``in_valid``, ``in_start``, ``in_data``
      - M4 and M6
      - y 168.85 to 177.71
-     - ``r19_release_1_2``
+     - ``r24_release_1_3``
    * - east
      - ``out_valid``, ``out_data``, ``out_window``, ``out_word``
      - M4 and M6
-     - y 168.85 to 177.71
-     - ``r19_release_1_2``
+     - y 173.58 to 177.71
+     - ``r24_release_1_3``
    * - south
      - ``reg_clk``, ``reg_rst_n`` and the other ``reg_`` ports
      - M5
      - x 80.27 to 120.11
-     - ``r19_release_1_2``
+     - ``r24_release_1_3``
    * - south
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - M5
      - x 120.20 to 160.14
-     - ``r19_release_1_2``
+     - ``r24_release_1_3``
 
 Every layer from M1 to M9 is used over the outline: signals up to M7 in the
 spine, the M7 supply taps over the tiles, and the M8 and M9 mesh everywhere.
@@ -154,13 +197,13 @@ describes the grid in section "Top floorplan".
      - 1.6 um
      - 10 um
      - x 7.08 and 2.08
-     - ``r19_release_1_2``
+     - ``r24_release_1_3``
    * - M8
      - horizontal
      - 1.6 um
      - 10 um
      - y 7.08 and 2.08
-     - ``r19_release_1_2``
+     - ``r24_release_1_3``
 
 Sign-off judged the static drop with bumps of each rail on a 50 um pitch,
 ``VDD`` and ``VSS`` alternating on 25 um sites like a checkerboard, each bump
@@ -179,13 +222,25 @@ writes the feed points from the grid database).
      - run
    * - bump pads over the block
      - 59 ``VDD``, 58 ``VSS``
-     - ``r19_release_1_2``
+     - ``r24_release_1_3``
    * - feed points on M9
      - 376 ``VDD``, 344 ``VSS``
-     - ``r19_release_1_2``
+     - ``r24_release_1_3``
    * - power on the sustained workload, TT, glitches left out
-     - 136.0 mW, each tile at 11.39 mW
-     - ``r19_release_1_2``
+     - 117.76 mW, each tile at 11.37 mW
+     - ``r24_release_1_3``
+
+Each SRAM is clocked through a clock gate on its enable, so that it sees a
+clock edge only in the cycles that access it. With its clock stopped, a gated
+SRAM holds its last read word at its output while it is idle. Another 55 gates
+load the top's wide registers only with their valid. The function at the
+block's ports is the same in every cycle. The gates account for nearly all of
+the fall in the block's power from 136.03 mW in release 1.2 to the figure
+above, and they took the SRAMs' Liberty power from 19.06 to 3.94 mW
+(``r22_power_recovery``). The SRAMs' typical-only views charge the same energy
+on every clock edge whatever the enable, so this saving rests on those views
+and is an estimate. A real macro draws less while its enable is low, and its
+gate would then save less.
 
 The specification's limit is 3% of the supply per rail for tile and top
 together, shared as 0.5% in the tile and 2.5% in the top, because the drops
@@ -203,28 +258,28 @@ of the two levels add. The figures are static drops at 0.70 V, with each
      - run
    * - ``VDD``
      - 0.08%
-     - 0.83% (5.8 mV)
-     - 0.91%
-     - 2.09%
-     - ``r19_release_1_2``
+     - 0.74% (5.2 mV)
+     - 0.82%
+     - 2.18%
+     - ``r24_release_1_3``
    * - ``VSS``
      - 0.07%
-     - 0.72% (5.0 mV)
-     - 0.79%
-     - 2.21%
-     - ``r19_release_1_2``
+     - 0.76% (5.3 mV)
+     - 0.83%
+     - 2.17%
+     - ``r24_release_1_3``
 
 Clocks
 ------
 
-``clk`` (889 ps) clocks every register of the top and the tiles and the six
-SRAMs, except the ``reg_clk`` half of the register bridge. ``reg_clk``
-(4.0 ns) is asynchronous to it. In the ``shift`` mode both run at 5.0 ns on
-the same trees. Each clock has one tree from its pin. Inside, the top's tree
-reaches each tile's clock pin early by the tile's own insertion delay, so that
-the tiles' registers line up with the top's (MLSE block specification,
-section "Clocks, resets and scan"). Both clock pins were timed with a
-``BUFx4_ASAP7_75t_R`` driving them, as every other port was.
+``clk`` (889 ps) clocks every register of the top and the tiles, except the
+``reg_clk`` half of the register bridge, and the six SRAMs through their clock
+gates. ``reg_clk`` (4.0 ns) is asynchronous to it. In the ``shift`` mode both
+run at 5.0 ns on the same trees. Each clock has one tree from its pin. Inside,
+the top's tree reaches each tile's clock pin early by the tile's own insertion
+delay, so that the tiles' registers line up with the top's (MLSE block
+specification, section "Clocks, resets and scan"). Both clock pins were timed
+with a ``BUFx4_ASAP7_75t_R`` driving them, as every other port was.
 
 The insertion delay below is the mean clock arrival at the block's registers,
 from the edge at the pin, and is the same in both modes. It is the reference
@@ -242,40 +297,40 @@ In the ``shift`` mode the registers at the scan ports count too.
      - run
    * - ``clk``
      - SS
-     - 407.4
-     - 14.2
-     - 14.2
-     - ``r19_release_1_2``
+     - 421.8
+     - 12.0
+     - 12.0
+     - ``r24_release_1_3``
    * - ``clk``
      - TT
-     - 302.2
-     - 10.1
-     - 10.1
-     - ``r19_release_1_2``
+     - 314.8
+     - 6.2
+     - 8.3
+     - ``r24_release_1_3``
    * - ``clk``
      - FF
-     - 243.3
-     - 8.3
-     - 8.3
-     - ``r19_release_1_2``
+     - 253.4
+     - 8.7
+     - 8.7
+     - ``r24_release_1_3``
    * - ``reg_clk``
      - SS
-     - 106.3
-     - 9.2
-     - 9.2
-     - ``r19_release_1_2``
+     - 103.3
+     - 5.1
+     - 5.1
+     - ``r24_release_1_3``
    * - ``reg_clk``
      - TT
-     - 80.7
-     - 8.8
-     - 8.8
-     - ``r19_release_1_2``
+     - 77.5
+     - 5.7
+     - 5.7
+     - ``r24_release_1_3``
    * - ``reg_clk``
      - FF
-     - 66.6
-     - 8.6
-     - 8.6
-     - ``r19_release_1_2``
+     - 63.5
+     - 5.8
+     - 5.8
+     - ``r24_release_1_3``
 
 The skew and slew below are read at the clock pins of the top's own
 registers, 9,831 on ``clk`` and 74 on ``reg_clk``, with no derate. The tiles'
@@ -290,25 +345,25 @@ registers are not among them, and the tile's own figures are given under
      - ``reg_clk``
      - run
    * - skew over all registers, SS
-     - 37.8 ps
-     - 13.1 ps
-     - ``r19_release_1_2``
+     - 43.6 ps
+     - 9.4 ps
+     - ``r24_release_1_3``
    * - skew over all registers, TT
-     - 24.1 ps
-     - 12.6 ps
-     - ``r19_release_1_2``
+     - 36.2 ps
+     - 10.2 ps
+     - ``r24_release_1_3``
    * - skew over all registers, FF
-     - 19.8 ps
-     - 12.2 ps
-     - ``r19_release_1_2``
+     - 34.0 ps
+     - 10.2 ps
+     - ``r24_release_1_3``
    * - worst slew at a register clock pin, SS
-     - 38.9 ps
-     - 32.7 ps
-     - ``r19_release_1_2``
+     - 41.9 ps
+     - 35.8 ps
+     - ``r24_release_1_3``
    * - worst slew at a register clock pin, TT (limit 60 ps)
-     - 29.3 ps
-     - 26.4 ps
-     - ``r19_release_1_2``
+     - 33.9 ps
+     - 29.5 ps
+     - ``r24_release_1_3``
 
 Balance your tree to the block's registers, not to its clock pin. Take
 ``clk`` as a sink that is early by the mean insertion delay of each corner,
@@ -381,7 +436,7 @@ a ``BUFx4_ASAP7_75t_R`` and every output loaded with 10 fF. Figures are in ps.
 The register port has its own clock. Its ports are timed only against
 ``reg_clk``, and the crossings between the two clocks are inside the register
 bridge, bounded by one core period. Sign-off's ``sdc`` and ``slack`` checks
-passed on these budgets in ``r19_release_1_2``. The worst slacks that the
+passed on these budgets in ``r24_release_1_3``. The worst slacks that the
 block leaves on them in the ``func`` mode are below, in ps.
 
 .. list-table::
@@ -392,21 +447,21 @@ block leaves on them in the ``func`` mode are below, in ps.
      - worst hold slack
      - run
    * - ``in_data``
-     - 98.4 (``in_data[53]``, SS)
-     - 22.6 (``in_data[109]``, FF)
-     - ``r19_release_1_2``
+     - 167.2 (``in_data[65]``, SS)
+     - 21.3 (``in_data[52]``, FF)
+     - ``r24_release_1_3``
    * - ``out_valid``, ``out_data``, ``out_window``, ``out_word``
-     - 112.2 (``out_data[48]``, SS)
-     - 104.0 (``out_window[5]``, FF)
-     - ``r19_release_1_2``
+     - 122.9 (``out_data[1]``, SS)
+     - 106.4 (``out_data[2]``, FF)
+     - ``r24_release_1_3``
    * - ``reg_ack``, ``reg_rdata``
-     - 1,683.4 (``reg_rdata[19]``, SS)
-     - 90.4 (``reg_rdata[22]``, FF)
-     - ``r19_release_1_2``
+     - 1,604.1 (``reg_rdata[26]``, SS)
+     - 76.3 (``reg_rdata[16]``, FF)
+     - ``r24_release_1_3``
    * - ``scan_out``, at most 889 from the last flop
-     - 152.8 (``scan_out[15]``, SS)
+     - 175.2 (``scan_out[15]``, SS)
      - not timed
-     - ``r19_release_1_2``
+     - ``r24_release_1_3``
 
 Resets
 ------
@@ -440,7 +495,7 @@ request is served once both domains are out of reset. The testbench runs
 each reset alone in mid-traffic and both together at their minimum lengths,
 and a four-state simulation of the routed top from an unknown start found
 every control output known in the 400 cycles after release
-(``r19_release_1_2``).
+(``r24_release_1_3``).
 
 Scan
 ----
@@ -454,7 +509,7 @@ the shift period. In the ``func`` mode it must stay at 0. Chains never mix
 interface assigns the chains in section "Scan".
 
 Some chains come out inverted, counted from ``scan_in`` to ``scan_out``. The
-longest chain takes 2,447 shift cycles to load (12.2 us at 200 MHz).
+longest chain takes 2,455 shift cycles to load (12.3 us at 200 MHz).
 
 .. list-table::
    :header-rows: 1
@@ -468,32 +523,27 @@ longest chain takes 2,447 shift cycles to load (12.2 us at 200 MHz).
      - first chain of ``u_tile_n``, n = chain / 2
      - 2,145
      - inverted
-     - ``r19_release_1_2``
+     - ``r24_release_1_3``
    * - odd, 1 to 15
      - second chain of ``u_tile_n``, n = (chain - 1) / 2
      - 2,146
      - true
-     - ``r19_release_1_2``
-   * - 16, 17
+     - ``r24_release_1_3``
+   * - 16
      - the top's ``clk`` registers
-     - 2,441 and 2,439
+     - 2,455
      - inverted
-     - ``r19_release_1_2``
-   * - 18
+     - ``r24_release_1_3``
+   * - 17, 18, 19
      - the top's ``clk`` registers
-     - 2,444
+     - 2,438, 2,438 and 2,440
      - true
-     - ``r19_release_1_2``
-   * - 19
-     - the top's ``clk`` registers
-     - 2,447
-     - inverted
-     - ``r19_release_1_2``
+     - ``r24_release_1_3``
    * - 20
      - the top's ``reg_clk`` registers
      - 74
      - true
-     - ``r19_release_1_2``
+     - ``r24_release_1_3``
 
 The chains are stitched by location after a first global placement
 (``flow/common/scan_stitch.tcl``, called from each level's
@@ -504,8 +554,8 @@ as the connections of the routed netlists, so for test patterns you read it
 from the routed top netlist with the tile's routed netlist.
 ``scripts/scan_chains.py`` traces every chain through both and prints its
 length and polarity, which gives the table above. A scan shift simulation of
-the routed top with its tiles shifted 2,959 cycles and compared at least 512
-bits on every chain (``r19_release_1_2``).
+the routed top with its tiles shifted 2,967 cycles and compared at least 512
+bits on every chain (``r24_release_1_3``).
 
 Tile abstract
 -------------
@@ -513,12 +563,12 @@ Tile abstract
 You can also place ``mlse_tile`` on its own, as the top does. Its interface
 is given in the MLSE block interface, section "Tile interface", and its
 floorplan in the MLSE block specification, section "Tile floorplan". The die
-is 78.62 x 78.62 um (``r19_release_1_2``). The abstract blocks M1 to M6
+is 78.62 x 78.62 um (``r24_release_1_3``). The abstract blocks M1 to M6
 over the whole outline, so only M7 and above are free over it.
 
 Every signal pin is on the east edge on M4. Each span below runs from the
 lower edge of its lowest pin shape to the upper edge of its highest, in um
-from the tile's south edge, in the R0 orientation (``r19_release_1_2``).
+from the tile's south edge, in the R0 orientation (``r24_release_1_3``).
 
 .. list-table::
    :header-rows: 1
@@ -536,7 +586,7 @@ from the tile's south edge, in the R0 orientation (``r19_release_1_2``).
 The supply pins are the tile's M6 straps, 28 of ``VDD`` and 29 of ``VSS``,
 0.288 um wide and 2.7 um apart on each rail, running from x 1.08 to 77.49 um.
 The centre of the first ``VDD`` strap is at y 1.98 um and that of the first
-``VSS`` strap at y 1.59 um (``r19_release_1_2``). Tap every strap from M7 at
+``VSS`` strap at y 1.59 um (``r24_release_1_3``). Tap every strap from M7 at
 most 20 um apart, because the drop along a strap between taps is counted at
 neither level. The top taps them every 10.08 um.
 
@@ -585,28 +635,28 @@ insertion delay and the port registers' figures are the same in both modes.
      - 208.1
      - 9.2
      - 163.3 to 198.1
-     - ``r19_release_1_2``
+     - ``r24_release_1_3``
    * - TT
      - 149.7
      - 6.8
      - 122.6 to 147.3
-     - ``r19_release_1_2``
+     - ``r24_release_1_3``
    * - FF
      - 117.0
      - 5.2
      - 98.8 to 117.6
-     - ``r19_release_1_2``
+     - ``r24_release_1_3``
 
 Register skew is 22.1 ps at SS, and the tile's static drop is 0.08% with the
 supply ideal on its M6 pins. The worst clock slew is 29.9 ps at a register
 clock pin at TT, and 50.8 ps over every pin of the tree at SS (at
-``clkbuf_0_clk/A``), against the 60 ps limit (``r19_release_1_2``).
+``clkbuf_0_clk/A``), against the 60 ps limit (``r24_release_1_3``).
 
 The top is timed on these views, and flat timing across both levels with
 each tile's routed netlist and parasitics confirms them. Both columns below
 use the layout flow's extraction. Sign-off, on the tile's views with its own
-extraction, reads setup +41.9 ps at SS and hold +7.5 ps at FF in ``func``
-(``r19_release_1_2``).
+extraction, reads setup +28.1 ps at SS and hold +7.1 ps at FF in ``func``
+(``r24_release_1_3``).
 
 .. list-table::
    :header-rows: 1
@@ -616,17 +666,17 @@ extraction, reads setup +41.9 ps at SS and hold +7.5 ps at FF in ``func``
      - on the tile's views
      - run
    * - setup WNS, ``func``, SS
-     - 32.5
-     - 33.8
-     - ``r19_release_1_2``
+     - 20.3
+     - 20.3
+     - ``r24_release_1_3``
    * - hold WNS, ``func``, FF
      - 9.0
-     - 9.6
-     - ``r19_release_1_2``
+     - 9.5
+     - ``r24_release_1_3``
    * - hold into the tiles, ``func``, FF
-     - 54.7
-     - 30.7
-     - ``r19_release_1_2``
+     - 51.1
+     - 20.4
+     - ``r24_release_1_3``
 
 The 1.25 GHz speed grade
 ------------------------
@@ -678,12 +728,14 @@ netlists and SPEF of one grade do not describe the other, and the grade's scan
 chains are those of its own routed netlists, which differ from the table under
 "Scan". In the grade the even chains 0 to 14 hold 2,147 flops and come out
 inverted, the odd chains 1 to 15 hold 2,144 and come out true, chain 16 holds
-2,446 and comes out true, chains 17, 18 and 19 hold 2,439, 2,443 and 2,443 and
-come out inverted, and chain 20 holds 74 and comes out true. Each folder's
-stand-alone constraints carry its grade's period, and its manifest lists its
-files.
+2,452 and comes out true, chain 17 holds 2,437 and comes out inverted, chains
+18 and 19 hold 2,440 and 2,442 and come out true, and chain 20 holds 74 and
+comes out true (``r24_release_1_3``). The grade's pins stand in the same
+channels but not in the same places (its east pins span y 168.85 to 177.71),
+so take them from its own LEF. Each folder's stand-alone constraints carry
+its grade's period, and its manifest lists its files.
 
-The figures of both grades come from run ``r19_release_1_2``, the sign-off
+The figures of both grades come from run ``r24_release_1_3``, the sign-off
 runs of the release build of both grades.
 
 .. list-table::
@@ -694,64 +746,69 @@ runs of the release build of both grades.
      - grade
      - run
    * - ``clk`` mean insertion delay at SS, TT, FF (ps)
-     - 407.4, 302.2, 243.3
-     - 498.0, 368.7, 294.9
-     - ``r19_release_1_2``
+     - 421.8, 314.8, 253.4
+     - 527.5, 394.3, 318.4
+     - ``r24_release_1_3``
    * - ``reg_clk`` mean insertion delay at SS, TT, FF (ps)
-     - 106.3, 80.7, 66.6
-     - 92.5, 69.9, 57.5
-     - ``r19_release_1_2``
+     - 103.3, 77.5, 63.5
+     - 96.0, 72.3, 59.1
+     - ``r24_release_1_3``
    * - top's setup slack at SS, hold slack at FF (ps)
-     - +41.9, +7.5
-     - +21.0, +7.1
-     - ``r19_release_1_2``
+     - +28.1, +7.1
+     - +3.3, +7.8
+     - ``r24_release_1_3``
    * - flat setup at SS, flat hold at FF across both levels (ps)
-     - +32.5, +9.0
-     - +15.5, +9.7
-     - ``r19_release_1_2``
+     - +20.3, +9.0
+     - +9.4, +9.4
+     - ``r24_release_1_3``
    * - worst setup slack at the decision outputs, SS (ps)
      - see "Port budgets"
-     - +113.4 (``out_data[2]``)
-     - ``r19_release_1_2``
+     - +91.0 (``out_window[0]``)
+     - ``r24_release_1_3``
    * - worst hold at the sample input, FF, flat (ps)
      - see "Port budgets"
-     - above +31.3: no sample input bit is among the 20 worst hold ends,
-       the 20th of which is at +31.3
-     - ``r19_release_1_2``
+     - above +25.7: no sample input bit is among the 20 worst hold ends,
+       the 20th of which is at +25.7
+     - ``r24_release_1_3``
    * - power on the sustained workload, TT, glitches left out
-     - 136.0 mW, each tile at 11.39 mW
-     - 153.9 mW, each tile at 13.20 mW
-     - ``r19_release_1_2``
+     - 117.76 mW, each tile at 11.37 mW
+     - 133.43 mW, each tile at 13.17 mW
+     - ``r24_release_1_3``
    * - energy of the workload run, the tiles' included
-     - 869.7 nJ in 6,393.7 ns
-     - 905.8 nJ in 5,885.6 ns
-     - ``r19_release_1_2``
+     - 752.9 nJ in 6,393.7 ns
+     - 785.3 nJ in 5,885.6 ns
+     - ``r24_release_1_3``
    * - leakage of one tile
-     - 9.2 uW
-     - 14.0 uW
-     - ``r19_release_1_2``
+     - 8.1 uW
+     - 12.8 uW
+     - ``r24_release_1_3``
    * - leakage of the top, the six SRAMs' 773.4 uW included and the tiles'
        left out
-     - 786.0 uW
-     - 792.0 uW
-     - ``r19_release_1_2``
+     - 786.6 uW
+     - 794.9 uW
+     - ``r24_release_1_3``
    * - static drop in the top, worst rail (limit 2.5%)
-     - 0.83%
-     - 1.00%
-     - ``r19_release_1_2``
+     - 0.76%
+     - 0.76%
+     - ``r24_release_1_3``
    * - SLVT share, tile and top (limit 25%)
-     - 2.1%, 0%
-     - 4.2%, 0%
-     - ``r19_release_1_2``
+     - 1.7%, 0%
+     - 3.6%, 0%
+     - ``r24_release_1_3``
+
+The grade's top keeps 3.3 ps of setup at sign-off on the path from the clock
+pin of ``u_tile_3`` through its ``scan_out[1]`` arc to the top's
+``scan_out[7]`` port, which the ``func`` mode bounds to one period.
 
 The grade's tile spends more power and leakage than the product's: it runs 11%
-faster, its repair placed 4.2% of its cells in SLVT against 2.1%, and its
-clock tree starts at a stronger root buffer and has a buffer every 20 um on
-long tree wires to hold the 60 ps slew at the clock pins. The SRAMs' leakage
-is what their views state, the same in both grades. The grade's ECO gives the
-sample input ends 20 ps of hold beyond its margin in place of 10 ps, because
-flat timing read them 21 ps below the ECO at this clock
-(``r14_grade_signoff``).
+faster, after the threshold recovery 3.6% of its cells stay in SLVT against
+1.7%, and its clock tree starts at a stronger root buffer and has a buffer
+every 20 um on long tree wires to hold the 60 ps slew at the clock pins. The
+SRAMs' leakage is what their views state, the same in both grades. The
+grade's ECO gives the sample input ends 20 ps of hold beyond its margin in
+place of 10 ps, because flat timing read them 21 ps below the ECO at this clock
+(``r14_grade_signoff``). In release 1.3 that took 239 of its 253 buffers, 221
+of them on the sample input (``r24_release_1_3``).
 
 Three settings belong to the grade alone, each for a cause seen only in the
 grade: the tree's BUFx16f root, 40 ps slew target and buffer every 20 um
@@ -786,13 +843,13 @@ specification gives the mix and the grid in section "Spare cells".
      - 208
      - 1.01% (product), 0.98% (grade)
      - 13.6 um (limit 20 um)
-     - ``r17_spare_base``
+     - ``r24_release_1_3``, the farthest point ``r17_spare_base``
    * - ``mlse_top``
      - 30 on a 6 x 9 grid, in the spine and the channels
      - 390
-     - 1.08% (product), 1.07% (grade)
+     - 1.08% (product), 1.03% (grade)
      - 34.5 um (limit 40 um)
-     - ``r17_spare_base``
+     - ``r24_release_1_3``, the farthest point ``r17_spare_base``
 
 The spares are named ``spare_GG_KIND`` (``spare_07_nor2``), and the hand-off
 lists every one with its cell, place, level and grade
@@ -802,90 +859,147 @@ flops are clocked from ``clk`` in the base, so a fix that uses one needs no
 change of the clock tree. The spares are in the hand-off's leakage and power
 figures.
 
-An ECO is written as a request in ``eco/NAME/``: the changed RTL files and
+An ECO is written as a request in ``eco/NAME/``: the changed RTL files,
 ``request.toml``, which lists the new logic as cells of the spare kinds and
-names for each pin the base pin, port or new net that it joins. You run it
-on the routed product base of its level:
+names for each pin the base pin, port or new net that it joins, and a
+directed test of the change in ``test/``. You run it on the routed base of
+its level, of the grade that ``GRADE`` selects:
 
 .. code-block:: bash
 
    make tile_meco ECO=NAME          # or top_meco for a request on the top
+   make tile_meco_sim ECO=NAME      # directed test of the change
    make tile_meco_signoff ECO=NAME  # sign-off in build/signoff/eco_NAME
 
-The flow maps each cell onto the nearest free spare of its kind, moves the
-spare's pins from its ties to the named nets, reroutes the touched nets
-incrementally and writes the ECO'd database, GDS, netlist and SPEF into
-``build/LEVEL/eco/NAME/``. No cell is placed, moved, resized or removed,
-so only V1 and the metals and vias above it change. Every base layer (the
-cells' front end, local interconnect, V0 and M1 with the pins and rails)
-stays as it was. The flow stops unless the base layers of the GDS and every
-cell's master and place equal the base's, and unless the equivalence check
-proves the ECO'd netlist equal to the changed RTL. An undecided proof counts
-as a failure. A request is written against one base: nets of synthesized
-cells that it names hold for that base alone.
+With ``GRADE=1250`` each of these runs on the grade's base and writes to the
+grade's folders (``build/g1250/LEVEL/eco/NAME/`` and
+``build/signoff/eco_NAME_1250``). The flow maps each cell onto the nearest
+free spare of its kind, moves the spare's pins from its ties to the named
+nets, reroutes the touched nets incrementally and writes the ECO'd database,
+GDS, netlist and SPEF into ``build/LEVEL/eco/NAME/``. No cell is placed,
+moved, resized or removed, so only V1 and the metals and vias above it
+change. Every base layer (the cells' front end, local interconnect, V0 and
+M1 with the pins and rails) stays as it was. The flow stops unless the base
+layers of the GDS and every cell's master and place equal the base's, and
+unless the equivalence check proves the ECO'd netlist equal to the changed
+RTL. An undecided proof counts as a failure. Its run record fails when setup
+or hold is negative after the ECO in either mode. The directed test runs the
+top's netlist with the routed tiles of the same grade.
 
-Two rehearsals ran on the release 1.2 base (``r18_eco_rehearsal``). They
-are not changes of the block.
+A net between synthesized gates gets a new name from every synthesis, so a
+request names it by its function (``pin:@status_write``), and
+``scripts/eco_nets.py`` finds the one net of the base's netlist that has it
+before the layout step. The net is
+found afresh on each base, so one request serves both grades and a rebuilt
+base. The step fails when no net or more than one net has the function. The
+functions that it knows are the STATUS write strobe and the inverted STATUS
+access.
+
+Both rehearsals ran again on the release 1.3 bases of both grades
+(``r23_eco_rehearsal``). They are not changes of the block. The tile's
+request adds a guard so that the tile drops feed beats after its reset until
+the first window start. The top's adds ``STATUS.OVERFLOW``, a sticky flag
+that a write of 1 clears. Figures are on the flow's extraction.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - ``tile_wait_for_start``
-     - ``top_status_overflow``
-   * - change
-     - the tile drops feed beats after its reset until the first window start
-     - ``STATUS.OVERFLOW``, sticky, write 1 to clear
+     - tile
+     - grade's tile
+     - top
+     - grade's top
    * - spares used
      - 1 flop, 2 AO22, 1 inverter, from 2 groups
-     - 1 flop and 7 gates, from 5 groups
+     - the same
+     - 1 flop and 8 gates, from 4 groups
+     - 1 flop and 8 gates, from 4 groups
    * - nets rerouted
      - 9
-     - 21
-   * - setup and hold before, after (flow's extraction, func)
-     - func setup +32.5 / +32.4 ps, hold +17.4 / +17.4 ps
-     - func setup +33.8 / +23.5 ps, hold +9.6 / +9.6 ps
+     - 9
+     - 23
+     - 22
+   * - ``func`` setup before, after (ps)
+     - +28.1, +28.1
+     - +21.5, +21.5
+     - +20.3, -22.3
+     - +9.4, +9.4
+   * - hold before, after (ps)
+     - +17.4, +17.4
+     - +19.6, +19.6
+     - +9.5, +9.8
+     - +9.4, +9.4
    * - base layers and cells
+     - equal
+     - equal
      - equal
      - equal
    * - proof of the ECO'd netlist
      - equivalent, 7 s
-     - equivalent, 20 s
-   * - time of the layout step (mapping, routing, final report and GDS) and
-       of the proof
-     - 19 s and 7 s
-     - 32 s and 20 s
+     - equivalent, 7 s
+     - equivalent, 21 s
+     - equivalent, 15 s
+   * - time of the layout step (mapping, routing, final report and GDS)
+     - 14 s
+     - 14 s
+     - 39 s
+     - 31 s
+   * - directed test on the changed RTL and the ECO'd netlist
+     - pass
+     - pass
+     - pass
+     - pass
+   * - run record
+     - pass
+     - pass
+     - fails on setup
+     - pass
+   * - run
+     - ``r23_eco_rehearsal``
+     - ``r23_eco_rehearsal``
+     - ``r23_eco_rehearsal``
+     - ``r23_eco_rehearsal``
+
+On the product's base the top's request misses setup by 22.3 ps after the ECO
+(by 6.1 ps in ``shift``), both at ``u_bridge.held_rdata[5]``, because the
+nearest free spares stand about 30 um from the bridge's read path. Its record
+fails it, as it must, so that layout was not signed off. The mapper places
+cells by the distance to their connections, not by slack, and a request cannot
+yet name the spare group for a cell. Sign-off of the ECO'd tiles of both
+grades, with the groups that run the testbench left out, passed each of the 22
+checks that it ran.
 
 What was not checked
 --------------------
 
 The SRAMs have only a typical timing view. They are timed with a 10% derate,
-and every path, power and drop figure that involves them is an estimate.
+and every path, power and drop figure that involves them is an estimate. The
+saving of the SRAM clock gates rests on the same views (section "Supply").
 
-DRC runs on windows of 10 um that sign-off draws, not on the whole die.
-Sign-off draws 36 of the tile's 64 windows and 175 of the top's 875
-(``r19_release_1_2``). With further seeds the draws covered part of each
-layout, with no violation (``r20_drc_release_1_2``, which also says where
-each window never drawn lies).
+DRC runs on windows of 10 um that sign-off draws, not on the whole die, and
+every drawn window passed with no violation. The layouts of release 1.3 are
+new, so the further draws of release 1.2's layouts (``r20_drc_release_1_2``)
+do not count for them. The README gives the further draws of these layouts
+in section "DRC coverage".
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - windows
-     - drawn by sign-off
-     - drawn in all, product
-     - drawn in all, 1.25 GHz grade
+     - drawn by sign-off, product
+     - drawn by sign-off, 1.25 GHz grade
+     - run
    * - ``mlse_tile``
      - 64
      - 36
-     - 61 (4 draws)
-     - 51 (2 draws)
+     - 36
+     - ``r24_release_1_3``
    * - ``mlse_top``
      - 875
      - 175
-     - 254 (2 draws)
-     - 175 (1 draw)
+     - 175
+     - ``r24_release_1_3``
 
 The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells'
 pins and extracted no device, took the SRAMs as their LEF pins, and at the top
@@ -895,7 +1009,9 @@ The top's own timing rests on the tile's Liberty views. Flat timing covers the
 boundary, but with the layout flow's parasitics, not sign-off's extraction.
 The top's clock slew was read at its registers' clock pins only. The buffers
 of its trees are held to the general slew limit of 320 ps, not to the 60 ps
-of the clock pins.
+of the clock pins. The SRAM clock pins behind their gates are outside that
+check, and sign-off's timing reads up to 53.2 ps of slew on them at SS and
+35.9 ps at TT (``r24_release_1_3``).
 
 Scan was checked by shifting alone. No test patterns were generated, no
 capture cycle was simulated, and ``scan_en`` is not timed at the functional

@@ -248,11 +248,30 @@ whose figure at the top is the bench's, the record of the block's figures
 checks the released function and not the changed one, and the record holds
 the released block's figures. In the rehearsals every check that ran passed,
 but the top's ``goals``, which was still in the list and could not measure
-its figure (``r18_eco_rehearsal``).
+its figure (``r18_eco_rehearsal``); ``goals`` has been left out since.
 ``frozen`` compares each ECO'd layout with its routed base.
 
-The changed RTL of the rehearsals was not simulated, and no new testbench
-run was written for either change.
+Each request also has a short directed test of its change beside it
+(``eco/NAME/test``), kept out of the locked testbench. ``make tile_meco_sim``
+and ``make top_meco_sim`` run it on the changed RTL and on the ECO'd netlist
+of the grade that ``GRADE`` selects, the top's with the routed tiles, and it
+fails on the released RTL and on the base netlist. On the release 1.3 bases
+both tests passed on the changed RTL and on all four ECO'd netlists
+(``r23_eco_rehearsal``).
+
+SRAM clock gates
+----------------
+
+Each SRAM is clocked through its own clock gate on its enable. The macro's
+model gives an unknown output after a clock edge with the enable low, which
+let the bench catch a read of the output one cycle late; with the clock
+stopped, that edge never comes and the output holds the last word read. The
+bench still checks every word, so such a read of stale data would show as a
+wrong word if it reached the output, but it no longer shows as an unknown
+value at once. The registers that now load only with their valid are read
+only with that valid, so the ports see the same values in every cycle; the
+bench passed bit-exact on the RTL and on both netlists of both levels
+(``r24_release_1_3``).
 
 Not verified yet
 ----------------

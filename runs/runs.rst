@@ -328,3 +328,44 @@ confirms them.
      - 
      - 
      - r20_drc_release_1_2
+   * - all four
+     - power breakdown of release 1.2 from its signed-off runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r21_power_breakdown
+   * - mlse_tile
+     - route, trials: metrics registered as their sample; RVT clock tree
+     - 23.0 and 15.3 (flow); 29.8 (flow)
+     - 0
+     - 18.7; 18.7
+     - 0
+     - 0 router violations
+     - 3,448 and 3,599; 3,483
+     - 328 fewer registers; 346 tree buffers
+     - r22_power_recovery
+   * - all four
+     - SRAM clock gates, gated top registers, threshold recovery; sign-off
+       with ``--record`` (PASS at every level)
+     - 36.7; 28.1; 33.1; 3.3
+     - 0
+     - 17.5; 7.1; 19.0; 7.8
+     - 0; 10; 1; 2 (resolved by the router)
+     - 0 (default draws)
+     - cells 3,396; 6,376; 3,523; 6,641
+     - block 117.76 and 133.43 mW
+     - r22_power_recovery
+   * - all four
+     - metal-only ECO rehearsals on both grades' bases
+     - 28.1; -22.3; 21.5; 9.4 (flow's extraction)
+     - 
+     - 17.4; 9.8; 19.6; 9.4
+     - 
+     - 0 router violations
+     - 
+     - 4 and 9 spares used
+     - r23_eco_rehearsal
