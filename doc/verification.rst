@@ -136,11 +136,12 @@ product's figures (``r19_release_1_2``).
 Mutants and coverage
 --------------------
 
-The mutant and coverage figures come from ``signoff run --only
-mutants,coverage`` at both levels on the testbench with the handover swaps,
-after ``signoff run --only design,bench`` had passed at the top. The top's
-mutant check took 995 s. Before the handover swaps the top caught 27 of 30
-mutants and 18 of 20 in control logic, and the other figures were the same.
+The mutant and coverage figures come from the full sign-off runs of release
+1.3's RTL at both levels (``r22_power_recovery``); ``make ci`` gave the same
+on the release commit, where the top's mutant check took 1,621 s under
+load. A mutant that hangs the bench counts as caught. Release 1.2 caught 28
+of 30 at the top: the clock gates of release 1.3 made one more mutant
+equivalent at the ports (top 12 below).
 
 .. list-table::
    :header-rows: 1
@@ -151,10 +152,10 @@ mutants and 18 of 20 in control logic, and the other figures were the same.
      - lines covered
      - branches covered
    * - ``mlse_top``
-     - 28 of 30 (bar 26)
+     - 27 of 30 (bar 26)
      - 19 of 20 (bar 14)
      - 98.7%
-     - 98.5%
+     - 98.4%
    * - ``mlse_tile``
      - 28 of 30 (bar 26)
      - 20 of 20 (bar 14)
@@ -201,8 +202,19 @@ the ports under the interface rules:
        with ``feed_start``, and a window's first word always lands in
        prefetch word 0, because every window is 32 words and the pointers are
        reset together
-   * - top 108
-     - bit 1 of the retire timer's next value inverted in lane 5
+   * - top 12
+     - the tile's load of its window's bank and slot (``port_valid &&
+       port_start`` in ``mlse_feed``) stuck at 1 in tile 5
+     - equivalent at every port of ``mlse_top``. The feed and table registers
+       beside each tile load only on a beat, so the tile's port registers
+       change only on a beat, and every beat of a window carries that
+       window's bank and slot, its first beat being the start. Loading them
+       in every cycle therefore loads the same values in the same cycles.
+       Release 1.2 caught this mutant, because the lane's feed register then
+       took the next word's bank before the next window's first beat
+   * - top 109
+     - bit 1 of the retire timer's next value inverted in lane 5 (numbered
+       108 in release 1.2)
      - equivalent at every port by an argument, not by a proof: sign-off's
        equivalence proof of this mutant stopped at its time limit, undecided.
        The argument, read from the mutated logic (the inversion acts on every
