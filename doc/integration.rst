@@ -655,7 +655,7 @@ clock pin at TT, and 50.8 ps over every pin of the tree at SS (at
 The top is timed on these views, and flat timing across both levels with
 each tile's routed netlist and parasitics confirms them. Both columns below
 use the layout flow's extraction. Sign-off, on the tile's views with its own
-extraction, reads setup +28.1 ps at SS and hold +7.1 ps at FF in ``func``
+extraction, reads setup +28.1 ps at SS and hold +7.0 ps at FF in ``func``
 (``r24_release_1_3``).
 
 .. list-table::
@@ -754,7 +754,7 @@ runs of the release build of both grades.
      - 96.0, 72.3, 59.1
      - ``r24_release_1_3``
    * - top's setup slack at SS, hold slack at FF (ps)
-     - +28.1, +7.1
+     - +28.1, +7.0
      - +3.3, +7.8
      - ``r24_release_1_3``
    * - flat setup at SS, flat hold at FF across both levels (ps)

@@ -116,7 +116,7 @@ Block figures
      - 897.4 uW
    * - top setup, hold (sign-off)
      - +41.9, +7.5 ps
-     - +28.1, +7.1 ps
+     - +28.1, +7.0 ps
      - +21.0, +7.1 ps
      - +3.3, +7.8 ps
 
@@ -143,7 +143,7 @@ Slack given up
      - +33.1, +19.0
    * - top setup at SS, hold at FF
      - +41.9, +7.5
-     - +28.1, +7.1
+     - +28.1, +7.0
      - +21.0, +7.1
      - +3.3, +7.8
    * - flat setup at SS, flat hold at FF

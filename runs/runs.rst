@@ -353,7 +353,7 @@ confirms them.
        with ``--record`` (PASS at every level)
      - 36.7; 28.1; 33.1; 3.3
      - 0
-     - 17.5; 7.1; 19.0; 7.8
+     - 17.5; 7.0; 19.0; 7.8
      - 0; 10; 1; 2 (resolved by the router)
      - 0 (default draws)
      - cells 3,396; 6,376; 3,523; 6,641
@@ -369,3 +369,14 @@ confirms them.
      - 
      - 4 and 9 spares used
      - r23_eco_rehearsal
+   * - all four
+     - clean rebuild of release 1.3, release sign-off of both grades (PASS),
+       flat timing, hand-off, CI
+     - 36.7; 28.1; 33.1; 3.3
+     - 0
+     - 17.5; 7.0; 19.0; 7.8
+     - 0; 10; 1; 2 (resolved by the router)
+     - 0 (default draws)
+     - die 6,181 and 83,345
+     - 200,220 and 207,770 placed in the block
+     - r24_release_1_3
