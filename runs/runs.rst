@@ -380,3 +380,13 @@ confirms them.
      - die 6,181 and 83,345
      - 200,220 and 207,770 placed in the block
      - r24_release_1_3
+   * - all four
+     - DRC seeds on the released layouts
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - r25_drc_release_1_3
