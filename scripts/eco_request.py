@@ -61,7 +61,7 @@ def check_function(reference, context):
 
 
 def check(request, folder):
-    unknown = set(request) - {"level", "rtl", "cell", "reconnect"}
+    unknown = set(request) - {"level", "rtl", "cell", "reconnect", "merge"}
     if unknown:
         raise RequestError(f"unknown keys {sorted(unknown)}")
     if request.get("level") not in LEVELS:
@@ -116,12 +116,121 @@ def check(request, folder):
             raise RequestError(f"reconnect of {entry['pin']}: net '{entry['net']}' is not understood")
         check_function(entry["net"], f"reconnect of {entry['pin']}")
         loads.setdefault(entry["net"], []).append(entry["pin"])
+    reconnected = {entry["pin"] for entry in request.get("reconnect", [])}
+    for entry in request.get("merge", []):
+        if set(entry) != {"name", "pin", "set_n"} or not all(isinstance(value, str) for value in entry.values()):
+            raise RequestError(f"merge entry {entry} needs exactly a name, a pin INSTANCE/PIN and a net set_n")
+        name = entry["name"]
+        expanded = {f"{name}_nand", f"{name}_inv"}
+        if not re.fullmatch(r"[a-z][a-z0-9_]*", name) or name in names or expanded & names:
+            raise RequestError(f"merge name '{name}' is missing, not a whole lower-case word or repeated")
+        names |= {name} | expanded
+        if not re.fullmatch(r"\S+/\w+", entry["pin"]) or entry["pin"].startswith("@"):
+            raise RequestError(f"merge {name}: pin '{entry['pin']}' is not INSTANCE/PIN")
+        if entry["pin"] in reconnected:
+            raise RequestError(f"merge {name}: pin {entry['pin']} is also reconnected")
+        reconnected.add(entry["pin"])
+        if not entry["set_n"].startswith("new:") or not REFERENCE.match(entry["set_n"]):
+            raise RequestError(f"merge {name}: set_n '{entry['set_n']}' must be a new net of the request")
+        loads.setdefault(entry["set_n"], []).append(f"merge {name}")
     for reference, users in loads.items():
         if reference.startswith("new:") and reference not in drivers:
             raise RequestError(f"net {reference} is read by {users} and driven by no cell")
     for reference, driver in drivers.items():
         if reference not in loads:
             raise RequestError(f"net {reference} driven by {driver} is read by nothing")
+
+
+def read_merge_slack(paths, request):
+    """Candidate points of each merge with their worse setup slack over the
+    lists given (one a mode, from flow/common/merge_point.tcl)"""
+    merges = [entry["name"] for entry in request.get("merge", [])]
+    tables = []
+    for path in paths:
+        table = {}
+        try:
+            lines = pathlib.Path(path).read_text().splitlines()
+        except OSError as error:
+            raise RequestError(f"merge slack list {path}: {error}")
+        for number, line in enumerate(lines, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split()
+            try:
+                if len(fields) != 3:
+                    raise ValueError
+                slack = float(fields[2])
+            except ValueError:
+                raise RequestError(f"{path}:{number}: not NAME PIN SLACK: {line!r}")
+            if fields[0] not in merges:
+                raise RequestError(f"{path}:{number}: merge {fields[0]} is not in the request")
+            if fields[1] in table.setdefault(fields[0], {}):
+                raise RequestError(f"{path}:{number}: candidate {fields[1]} of {fields[0]} is listed twice")
+            table[fields[0]][fields[1]] = slack
+        for entry in request.get("merge", []):
+            points = list(table.get(entry["name"], {}))
+            if not points or points[0] != entry["pin"]:
+                raise RequestError(f"{path}: merge {entry['name']} does not list its own pin {entry['pin']} first")
+        tables.append(table)
+    if not tables:
+        raise RequestError("no merge slack list")
+    worst = {}
+    for name in merges:
+        points = list(tables[0][name])
+        for path, table in zip(paths[1:], tables[1:]):
+            if list(table[name]) != points:
+                raise RequestError(f"{path}: the candidates of merge {name} differ from those of {paths[0]}")
+        worst[name] = {point: min(table[name][point] for table in tables) for point in points}
+    return worst
+
+
+def choose_merges(request, slack=None):
+    """The point of each merge: the candidate with the most slack, the pin
+    itself on a tie, or the pin itself when no slack is given"""
+    chosen = {}
+    for entry in request.get("merge", []):
+        if slack is None:
+            chosen[entry["name"]] = entry["pin"]
+            continue
+        table = slack[entry["name"]]
+        best = entry["pin"]
+        for point, value in table.items():
+            if value > table[best]:
+                best = point
+        chosen[entry["name"]] = best
+    return chosen
+
+
+def expand_merges(request, chosen):
+    """Put two cells and a reconnect in place of each merge, ahead of the
+    request's own cells so that they are mapped first: at the register pin,
+    the NAND2 of the inverted base data and set_n; behind it, the base net
+    ANDed with set_n by a NAND2 and an INV"""
+    cells = []
+    reconnects = []
+    for entry in request.get("merge", []):
+        name, pin, set_n = entry["name"], chosen[entry["name"]], entry["set_n"]
+        if pin == entry["pin"]:
+            cells.append({"name": f"{name}_inv", "kind": "INV",
+                          "pins": {"A": f"pin:{pin}", "Y": f"new:{name}_base_n"}})
+            cells.append({"name": f"{name}_nand", "kind": "NAND2",
+                          "pins": {"A": f"new:{name}_base_n", "B": set_n, "Y": f"new:{name}_out"}})
+        else:
+            cells.append({"name": f"{name}_nand", "kind": "NAND2",
+                          "pins": {"A": f"pin:{pin}", "B": set_n, "Y": f"new:{name}_and_n"}})
+            cells.append({"name": f"{name}_inv", "kind": "INV",
+                          "pins": {"A": f"new:{name}_and_n", "Y": f"new:{name}_out"}})
+        reconnects.append({"pin": pin, "net": f"new:{name}_out"})
+    request["cell"] = cells + request["cell"]
+    request["reconnect"] = request.get("reconnect", []) + reconnects
+    request["merge"] = []
+
+
+def write_merges_tcl(request, stream):
+    stream.write("# Generated by scripts/eco_request.py: the request's merges\n")
+    stream.write("set eco::merges {}\n")
+    for entry in request.get("merge", []):
+        stream.write(f"lappend eco::merges [list {entry['name']} {tcl_quote(entry['pin'])}]\n")
 
 
 def placeholders(request):
@@ -157,11 +266,14 @@ def toml_string(text):
     return json.dumps(text)
 
 
-def write_toml(request, source, base, found, stream):
-    """The request with its nets resolved and its RTL files by full path"""
+def write_toml(request, source, base, found, stream, chosen=None):
+    """The request with its nets resolved, its merges expanded and its RTL
+    files by full path"""
     stream.write(f"# Generated by scripts/eco_request.py from {source}\n")
     for name, pin in found.items():
         stream.write(f"# {name} is {pin} in {base}\n")
+    for name, pin in (chosen or {}).items():
+        stream.write(f"# merge {name} at {pin}\n")
     folder = pathlib.Path(source).resolve().parent
     rtl = ", ".join(toml_string(str(folder / name)) for name in request["rtl"])
     stream.write(f"level = {toml_string(request['level'])}\nrtl = [{rtl}]\n")
@@ -178,9 +290,11 @@ def tcl_quote(text):
     return "{" + text + "}"
 
 
-def write_tcl(request, stream, found=None, base=None):
+def write_tcl(request, stream, found=None, base=None, chosen=None):
     for name, pin in (found or {}).items():
         stream.write(f"# {name} is {pin} in {base}\n")
+    for name, pin in (chosen or {}).items():
+        stream.write(f"# merge {name} at {pin}\n")
     stream.write(f"set eco::level {request['level']}\n")
     stream.write("set eco::cells {}\n")
     for cell in request["cell"]:
@@ -205,6 +319,11 @@ def main():
     parser.add_argument("--base", help="base netlist in which nets named by function (pin:@NAME) are found "
                         "(default: the product's routed base, build/LEVEL/final.v)")
     parser.add_argument("--lib", nargs="+", help="Liberty views of the base's cells (default: the kit's slow corner)")
+    parser.add_argument("--merges-tcl", help="write the request's merges as Tcl to this file, for the candidate list")
+    parser.add_argument("--merge-slack", action="append", default=[],
+                        help="candidates of the merges with their slack in one mode; give each mode's list")
+    parser.add_argument("--merge-at-pin", action="store_true",
+                        help="merge at the register pin itself (the dry run, which has no timing)")
     args = parser.parse_args()
 
     try:
@@ -219,9 +338,35 @@ def main():
             print(name)
         return 0
     print(f"eco request: {args.request} for {request['level']}, {len(request['cell'])} cells, "
-          f"{len(request.get('reconnect', []))} reconnected pins", file=sys.stderr)
+          f"{len(request.get('reconnect', []))} reconnected pins, {len(request.get('merge', []))} merges",
+          file=sys.stderr)
+    if args.merges_tcl:
+        with open(args.merges_tcl, "w") as stream:
+            write_merges_tcl(request, stream)
     if not (args.tcl or args.resolved):
         return 0
+
+    # Choose each merge's point before anything is written
+    chosen = {}
+    if request.get("merge"):
+        try:
+            if args.merge_slack and args.merge_at_pin:
+                raise RequestError("give either merge slack lists or --merge-at-pin, not both")
+            if args.merge_slack:
+                slack = read_merge_slack(args.merge_slack, request)
+            elif args.merge_at_pin:
+                slack = None
+            else:
+                raise RequestError("the request merges, and neither merge slack lists nor --merge-at-pin were given")
+            chosen = choose_merges(request, slack)
+        except RequestError as error:
+            print(f"eco request: FAIL {error}", file=sys.stderr)
+            return 1
+        for name, pin in chosen.items():
+            detail = "" if slack is None else f", slack {slack[name][pin]:.1f} ps of " + \
+                ", ".join(f"{point} {value:.1f}" for point, value in slack[name].items())
+            print(f"eco request: merge {name} at {pin}{detail}", file=sys.stderr)
+        expand_merges(request, chosen)
 
     # Find the nets named by function before anything is written
     base = args.base or ROOT / "build" / request["level"] / "final.v"
@@ -234,10 +379,10 @@ def main():
         print(f"eco request: pin:@{name} is {reference} in {base}", file=sys.stderr)
     if args.resolved:
         with open(args.resolved, "w") as stream:
-            write_toml(request, args.request, base, found, stream)
+            write_toml(request, args.request, base, found, stream, chosen)
     if args.tcl:
         with open(args.tcl, "w") as stream:
-            write_tcl(request, stream, found, base)
+            write_tcl(request, stream, found, base, chosen)
     return 0
 
 

@@ -104,6 +104,83 @@ class EcoRequest(unittest.TestCase):
         self.assertEqual(result.returncode, 1)
         self.assertIn("FAIL", result.stderr)
 
+    # A request that ORs the flag into the data at a register pin
+    MERGE = REQUEST.replace('''[[reconnect]]
+pin = "u_feed.port_start$_DFF_P_/D"
+net = "new:flag_n"
+''', '''[[merge]]
+name = "start_merge"
+pin = "u_feed.port_start$_DFF_P_/D"
+set_n = "new:flag_n"
+''')
+
+    def slack_list(self, name, lines):
+        path = os.path.join(self.root, name)
+        with open(path, "w") as out:
+            out.write("# candidates\n" + "".join(line + "\n" for line in lines))
+        return path
+
+    def test_merge_goes_to_the_most_slack(self):
+        func = self.slack_list("func.txt", ["start_merge u_feed.port_start$_DFF_P_/D 40.0",
+                                            "start_merge _100_/A 90.0", "start_merge _101_/C 120.0"])
+        shift = self.slack_list("shift.txt", ["start_merge u_feed.port_start$_DFF_P_/D 60.0",
+                                              "start_merge _100_/A 95.0", "start_merge _101_/C 80.0"])
+        tcl = os.path.join(self.root, "request.tcl")
+        result = self.read(self.MERGE, "--tcl", tcl, "--merge-slack", func, "--merge-slack", shift)
+        self.assertEqual(result.returncode, 0, result.stderr)
+        self.assertIn("merge start_merge at _100_/A, slack 90.0 ps", result.stderr)
+        with open(tcl) as handle:
+            text = handle.read()
+        self.assertIn("name start_merge_nand kind NAND2", text)
+        self.assertIn("A {pin:_100_/A} B {new:flag_n} Y {new:start_merge_and_n}", text)
+        self.assertIn("[list {_100_/A} {new:start_merge_out}]", text)
+        self.assertLess(text.index("start_merge_nand"), text.index("name flag "))
+
+    def test_merge_at_pin(self):
+        tcl = os.path.join(self.root, "request.tcl")
+        result = self.read(self.MERGE, "--tcl", tcl, "--merge-at-pin")
+        self.assertEqual(result.returncode, 0, result.stderr)
+        with open(tcl) as handle:
+            text = handle.read()
+        self.assertIn("A {pin:u_feed.port_start$_DFF_P_/D} Y {new:start_merge_base_n}", text)
+        self.assertIn("A {new:start_merge_base_n} B {new:flag_n} Y {new:start_merge_out}", text)
+        self.assertIn("[list {u_feed.port_start$_DFF_P_/D} {new:start_merge_out}]", text)
+
+    def test_merge_without_slack_fails(self):
+        result = self.read(self.MERGE, "--tcl", os.path.join(self.root, "request.tcl"))
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("neither merge slack lists nor --merge-at-pin", result.stderr)
+
+    def test_garbled_slack_list_fails(self):
+        bad = self.slack_list("func.txt", ["start_merge u_feed.port_start$_DFF_P_/D 40.0", "start_merge _100_/A n/a"])
+        result = self.read(self.MERGE, "--tcl", os.path.join(self.root, "request.tcl"), "--merge-slack", bad)
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("not NAME PIN SLACK", result.stderr)
+
+    def test_slack_list_without_the_pin_fails(self):
+        bad = self.slack_list("func.txt", ["start_merge _100_/A 90.0"])
+        result = self.read(self.MERGE, "--tcl", os.path.join(self.root, "request.tcl"), "--merge-slack", bad)
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("does not list its own pin", result.stderr)
+
+    def test_modes_with_other_candidates_fail(self):
+        func = self.slack_list("func.txt", ["start_merge u_feed.port_start$_DFF_P_/D 40.0", "start_merge _100_/A 90.0"])
+        shift = self.slack_list("shift.txt", ["start_merge u_feed.port_start$_DFF_P_/D 60.0"])
+        result = self.read(self.MERGE, "--tcl", os.path.join(self.root, "request.tcl"),
+                           "--merge-slack", func, "--merge-slack", shift)
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("differ", result.stderr)
+
+    def test_merged_pin_also_reconnected_fails(self):
+        text = self.MERGE + '''
+[[reconnect]]
+pin = "u_feed.port_start$_DFF_P_/D"
+net = "new:flag_n"
+'''
+        result = self.read(text)
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("is also reconnected", result.stderr)
+
 
 class EcoDesigns(unittest.TestCase):
     def test_committed_files_match(self):

@@ -9,20 +9,34 @@ host that tunes its input rate in the lab needs to know which, so this is the
 kind of register change asked for after tape-out. It is a rehearsal of the
 metal-only flow: the released RTL and documents stay as they are.
 
-It takes a spare DFF and eight gates: two AOI21, three NOR2, two INV and an
-AO22. The event is the input writer's registered ``drop_event`` with
+It takes a spare DFF and ten gates: two AOI21, three NOR2, three INV and two
+NAND2. The event is the input writer's registered ``drop_event`` with
 either ``discard_events`` bit, since a restart drops no beat in the cycle of
-its discard. The flag joins the read data at the D pin of
-``u_bridge.held_rdata[5]``, which moves to the new net.
+its discard. The flag joins the read data of bit 5 as a set term, the
+NAND2 ``rdata5_set`` of the STATUS access and the flag, which is low when
+bit 5 must read 1.
+
+The base read data of bit 5 arrives last at the D pin of
+``u_bridge.held_rdata[5]``, so the request does not put a gate in front of
+that pin. It names a merge: the set term is ORed into the data at the pin,
+at the place in the base's read logic with the most setup slack. The
+candidates are the pin itself, each input of the inverter or NAND gate that
+drives it, and each input of an AND gate behind those whose output has that
+one load. At an input the base net is ANDed with the set term by a spare
+NAND2 and INV, and the pin moves to their output; at the register pin the
+base data is inverted and NANDed with the set term. ``flow/common/merge_point.tcl``
+lists the candidates with their slack on the routed base in each mode, and
+``scripts/eco_request.py`` takes each candidate's worse slack of the two
+modes and the candidate with the most. The two cells are mapped before the
+request's own cells, since they sit on the base's timed path.
 
 No register pin carries the STATUS write strobe or the inverted STATUS
 access, so the request names them by function. The strobe is
 ``pin:@status_write``. The inverted access is taken as the OR of two terms,
 ``pin:@status_access_n.0`` and ``pin:@status_access_n.1``, whose NOR2 gives
-the access, because the new release's synthesis builds it from two nets (the
+the access, because release 1.3's synthesis builds it from two nets (the
 access with the low address nibble, and the high address byte) and keeps
-neither their OR nor its complement. The base read data of bit 5, which
-arrives last, passes the AO22 alone, with its B2 pin tied high. ``scripts/eco_request.py``
+neither their OR nor its complement. ``scripts/eco_request.py``
 finds the nets in the base netlist through ``scripts/eco_nets.py`` before it
 writes the request for the layout step. The script evaluates every net that
 is a function of the bridge's held address and write registers, its request
@@ -46,23 +60,24 @@ clears, and bits 0 to 4 of ``u_bridge.held_rdata``).
      - ``_42999_/Y``
      - ``_29114_/Y``
      - tied low
-   * - new release top, product
+   * - release 1.3 top, product
      - ``_38538_/Y``
      - ``_29425_/Y``
      - ``_29439_/Y``
-   * - new release top, 1.25 GHz grade
+   * - release 1.3 top, 1.25 GHz grade
      - ``_42498_/Y``
      - ``_29636_/Y``
      - tied low
 
 Before any layout, ``make -f tools/eco.mk ECO=top_status_overflow
 BASE_NETLIST=BUILD/mlse_top/final.v EQ_OUT=DIR eco_dryrun`` proves the change
-on the base netlist with new cells. It passes on the three bases of the
-table, each against the RTL that it was built from. With the A1 and B1 pins
-of ``rdata5_merge`` swapped, the proof on the product base of this release
-ended undecided after 326 s, which the flow counts as a failure.
-The metal-only flow ran the request on the bases of this release
-(``r23_eco_rehearsal``).
+on the base netlist with new cells. The dry run has no timing, so it merges
+at the register pin; the layout's merge point is proven after the layout. On
+the product base of release 1.3 the dry run passed (27 s), and with the set
+term's NAND2 turned into a NOR2 it ended not equivalent (82 s), and the
+directed test failed on that netlist. The metal-only flow ran the request
+on the bases of release 1.3 (``r26_eco_merge``; the earlier request with an
+AO22 in front of the pin in ``r23_eco_rehearsal``).
 
 Directed test
 -------------
@@ -77,7 +92,8 @@ tools/eco.mk ECO=top_status_overflow meco_sim`` runs it on this RTL and on the
 ECO'd netlist (``ECO_NETLIST``, by default the metal-only flow's
 ``BUILD/mlse_top/eco/top_status_overflow/final.v``) with the routed tiles
 (``ECO_SIM_TILE``). The run fails on the released RTL
-(``ECO_SIM_DESIGN=released``), on the base netlist and on the dry run's netlist
-with two pins of ``rdata5_merge`` swapped. ``make top_meco_sim
+(``ECO_SIM_DESIGN=released``), on the base netlist, on the dry run's netlist
+of the earlier request with two pins of its AO22 swapped, and on the dry
+run's netlist with the set term's NAND2 turned into a NOR2. ``make top_meco_sim
 ECO=top_status_overflow`` runs both on the metal-only flow's netlist of the
 grade that ``GRADE`` selects.

@@ -76,18 +76,21 @@ kind = "INV"
 A = "new:overflowed_n"
 Y = "new:overflowed"
 
-# Read data bit 5 on a STATUS access. The base read data, which arrives
-# last, passes the AO22 alone, with B2 tied high.
+# The set term of read data bit 5, low on a STATUS access with the flag set
 [[cell]]
-name = "rdata5_merge"
-kind = "AO22"
+name = "rdata5_set"
+kind = "NAND2"
 [cell.pins]
-A1 = "new:status_access"
-A2 = "new:overflowed"
-B1 = "pin:u_bridge.held_rdata[5]$_SDFFE_PP0P_/D"
-B2 = "tie:1"
-Y = "new:rdata5_next"
+A = "new:status_access"
+B = "new:overflowed"
+Y = "new:rdata5_set_n"
 
-[[reconnect]]
+# Read data bit 5 with the set term ORed in. The base read data arrives
+# last, so the layout step ANDs the set term into the base's read logic at
+# the point with the most setup slack (the register pin itself, an input
+# of its inverting driver, or an input of an AND gate behind that), not
+# through a new gate in front of the pin.
+[[merge]]
+name = "rdata5_merge"
 pin = "u_bridge.held_rdata[5]$_SDFFE_PP0P_/D"
-net = "new:rdata5_next"
+set_n = "new:rdata5_set_n"
