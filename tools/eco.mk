@@ -52,7 +52,9 @@ space := $(subst ,, )
 
 .PHONY: eco_patch eco_prove eco_dryrun
 
-# Patch the base netlist, with the request's nets by function found in it
+# Patch the base netlist, with the request's nets by function found in it.
+# The dry run has no timing, so a merge goes in at its register pin; the
+# layout step may put it behind the pin, and its proof follows the layout.
 eco_patch:
 	@if [ -z "$(BASE_NETLIST)" ] || [ -z "$(EQ_OUT)" ]; then echo "[eco] BASE_NETLIST and EQ_OUT are needed"; exit 1; fi
 	@if [ -n "$(ECO_UNMATCHED)" ]; then echo "[eco] $(ECO_REQUEST) replaces no released file as $(ECO_UNMATCHED)"; exit 1; fi
@@ -61,7 +63,7 @@ eco_patch:
 	@libs="$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')"; \
 	[ -n "$$libs" ] || { echo "[eco] no libraries for $(LEVEL)"; exit 1; }; \
 	python3 scripts/eco_request.py $(ECO_REQUEST) --level $(LEVEL) --base $(BASE_NETLIST) --lib $$libs \
-	  --resolved $(EQ_OUT)/request.toml 2>&1 | tee $(EQ_OUT)/request.log; [ $${PIPESTATUS[0]} = 0 ] || exit 1; \
+	  --merge-at-pin --resolved $(EQ_OUT)/request.toml 2>&1 | tee $(EQ_OUT)/request.log; [ $${PIPESTATUS[0]} = 0 ] || exit 1; \
 	python3 scripts/eco_netlist.py $(EQ_OUT)/request.toml $(BASE_NETLIST) -o $(EQ_OUT)/patched.v --lib $$libs \
 	  $(if $(SPARES),--spares $(SPARES)) | tee $(EQ_OUT)/patch.log; exit $${PIPESTATUS[0]}
 

@@ -515,7 +515,21 @@ meco_layout: meco_request
 	@rm -rf $(MECO_RESULTS) $(MECO_LOGS) $(MECO_DIR) && mkdir -p $(MECO_RESULTS) $(MECO_LOGS) $(MECO_DIR)/reports
 	@libs="$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')"; \
 	[ -n "$$libs" ] || { echo "[meco] no libraries for $(LEVEL)"; exit 1; }; \
-	python3 scripts/eco_request.py $(MECO_REQUEST) --level $(LEVEL) --base $(REAL)/final.v --lib $$libs \
+	python3 scripts/eco_request.py $(MECO_REQUEST) --level $(LEVEL) --merges-tcl $(MECO_DIR)/merges.tcl || exit 1; \
+	slack_lists=""; \
+	if grep -q "^lappend eco::merges" $(MECO_DIR)/merges.tcl; then \
+	  for mode in func shift; do \
+	    sdc=constraints/$(LEVEL).sdc; [ $$mode = shift ] && sdc=constraints/$(LEVEL)_shift.sdc; \
+	    echo "[meco] $(LEVEL) merge candidates, $$mode"; \
+	    ECO_MODE=$$mode ECO_BASE_DB=$(REAL)/final.odb ECO_BASE_SPEF=$(REAL)/final.spef ECO_SDC=$(abspath $$sdc) \
+	    ECO_MERGES_TCL=$(MECO_DIR)/merges.tcl ECO_MERGE_OUT=$(MECO_DIR)/merge_$$mode.txt \
+	      $(MECO_ORFS) run RUN_SCRIPT=$(FLOW_COMMON)/merge_point.tcl RUN_LOG_NAME_STEM=merge_$$mode \
+	      > $(MECO_LOGS)/merge_$$mode.make.log 2>&1 || { tail -30 $(MECO_LOGS)/merge_$$mode.make.log; exit 1; }; \
+	    grep "^merge:" $(MECO_LOGS)/merge_$$mode.log; \
+	    slack_lists="$$slack_lists --merge-slack $(MECO_DIR)/merge_$$mode.txt"; \
+	  done; \
+	fi; \
+	python3 scripts/eco_request.py $(MECO_REQUEST) --level $(LEVEL) --base $(REAL)/final.v --lib $$libs $$slack_lists \
 	  --tcl $(MECO_DIR)/request.tcl --resolved $(MECO_DIR)/request.toml 2>&1 | tee $(MECO_DIR)/request.log; \
 	exit $${PIPESTATUS[0]}
 	@start=$$(date +%s); \
