@@ -895,11 +895,22 @@ base. The step fails when no net or more than one net has the function. The
 functions that it knows are the STATUS write strobe and the inverted STATUS
 access.
 
+A request may also name a merge: a new active-low set term that is ORed
+into the data at a register pin. The layout step lists the candidate points
+with their setup slack on the routed base in each mode: the pin, each input
+of the inverter or NAND gate that drives it, and each input of an AND gate
+behind those whose output has that one load. It ANDs the set term into the
+candidate whose worse slack of the two modes is largest, with a spare NAND2
+and INV, so that the base's late data passes no new gate. A pin driven by
+any other gate gets the merge at the pin itself. The dry run, which has no
+timing, merges at the pin.
+
 Both rehearsals ran again on the release 1.3 bases of both grades
-(``r23_eco_rehearsal``). They are not changes of the block. The tile's
-request adds a guard so that the tile drops feed beats after its reset until
-the first window start. The top's adds ``STATUS.OVERFLOW``, a sticky flag
-that a write of 1 clears. Figures are on the flow's extraction.
+(``r23_eco_rehearsal``; the top's with its merge in ``r26_eco_merge``). They
+are not changes of the block. The tile's request adds a guard so that the
+tile drops feed beats after its reset until the first window start. The
+top's adds ``STATUS.OVERFLOW``, a sticky flag that a write of 1 clears, and
+merges it into bit 5 of the read data. Figures are on the flow's extraction.
 
 .. list-table::
    :header-rows: 1
@@ -912,17 +923,22 @@ that a write of 1 clears. Figures are on the flow's extraction.
    * - spares used
      - 1 flop, 2 AO22, 1 inverter, from 2 groups
      - the same
-     - 1 flop and 8 gates, from 4 groups
-     - 1 flop and 8 gates, from 4 groups
+     - 1 flop and 10 gates, from 5 groups
+     - 1 flop and 10 gates, from 4 groups
    * - nets rerouted
      - 9
      - 9
+     - 25
      - 23
-     - 22
+   * - merge point (slack before the ECO, ps)
+     -
+     -
+     - ``_29587_/D``, an AND5 input behind the pin (191.8; at the pin 115.6)
+     - ``_29763_/D``, the same kind of place (176.5; at the pin 95.8)
    * - ``func`` setup before, after (ps)
      - +28.1, +28.1
      - +21.5, +21.5
-     - +20.3, -22.3
+     - +20.3, +17.2
      - +9.4, +9.4
    * - hold before, after (ps)
      - +17.4, +17.4
@@ -937,13 +953,13 @@ that a write of 1 clears. Figures are on the flow's extraction.
    * - proof of the ECO'd netlist
      - equivalent, 7 s
      - equivalent, 7 s
-     - equivalent, 21 s
-     - equivalent, 15 s
+     - equivalent, 19 s
+     - equivalent, 16 s
    * - time of the layout step (mapping, routing, final report and GDS)
      - 14 s
      - 14 s
-     - 39 s
-     - 31 s
+     - 37 s
+     - 32 s
    * - directed test on the changed RTL and the ECO'd netlist
      - pass
      - pass
@@ -952,22 +968,25 @@ that a write of 1 clears. Figures are on the flow's extraction.
    * - run record
      - pass
      - pass
-     - fails on setup
      - pass
+     - pass
+   * - sign-off without the bench groups
+     - 22 checks passed
+     - 22 checks passed
+     - 24 checks passed, setup +28.1 ps, hold +7.6 ps
+     - 24 checks passed, setup +3.3 ps, hold +7.8 ps
    * - run
      - ``r23_eco_rehearsal``
      - ``r23_eco_rehearsal``
-     - ``r23_eco_rehearsal``
-     - ``r23_eco_rehearsal``
+     - ``r26_eco_merge``
+     - ``r26_eco_merge``
 
-On the product's base the top's request misses setup by 22.3 ps after the ECO
-(by 6.1 ps in ``shift``), both at ``u_bridge.held_rdata[5]``, because the
-nearest free spares stand about 30 um from the bridge's read path. Its record
-fails it, as it must, so that layout was not signed off. The mapper places
-cells by the distance to their connections, not by slack, and a request cannot
-yet name the spare group for a cell. Sign-off of the ECO'd tiles of both
-grades, with the groups that run the testbench left out, passed each of the 22
-checks that it ran.
+In ``r23_eco_rehearsal`` the top's request put the base read data of bit 5
+through a spare AO22 in front of the pin, and on the product's base missed
+setup by 22.3 ps: the nearest free spares stand about 30 um from the
+bridge's read path. The merge closed it. Other cells are still placed by
+the distance to their connections, not by slack, and a request cannot yet
+name the spare group for a cell.
 
 What was not checked
 --------------------

@@ -269,7 +269,10 @@ and ``make top_meco_sim`` run it on the changed RTL and on the ECO'd netlist
 of the grade that ``GRADE`` selects, the top's with the routed tiles, and it
 fails on the released RTL and on the base netlist. On the release 1.3 bases
 both tests passed on the changed RTL and on all four ECO'd netlists
-(``r23_eco_rehearsal``).
+(``r23_eco_rehearsal``), and the top's again on both ECO'd netlists of its
+request with the merge (``r26_eco_merge``). The top's test failed on a dry
+run's netlist whose set term was a NOR2 in place of the NAND2, and the
+proof of that netlist ended not equivalent.
 
 SRAM clock gates
 ----------------

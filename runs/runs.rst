@@ -390,3 +390,14 @@ confirms them.
      - 
      - 
      - r25_drc_release_1_3
+   * - mlse_top, both grades
+     - metal-only ECO rehearsal with a slack-driven merge; sign-off of the
+       ECO'd layouts without the bench groups (24 passed each)
+     - 17.2; 9.4 (flow's extraction); 28.1; 3.3 (sign-off)
+     - 
+     - 9.8; 9.4 (flow); 7.6; 7.8 (sign-off)
+     - 
+     - 0 router violations; 0 (default draws)
+     - 
+     - 11 spares used in each
+     - r26_eco_merge
