@@ -13,8 +13,9 @@ draw on this page passed with no violation; the markers in rules that stock
 blocks break too are counted by sign-off apart and not judged.
 
 The tiles' seeds ran on one thread each, the tops' seed 1 on five threads
-each and seed 2 on seven. Seeds 2 and 3 of the tiles and seed 1 of the tops
-ran a first time beside the release build and stopped when the disk filled
+each, seed 2 on seven and seeds 3 to 5 on five, the two tops side by side
+and beside the ECO sign-off runs of ``r26_eco_merge``. Seeds 2 and 3 of the
+tiles and seed 1 of the tops ran a first time beside the release build and stopped when the disk filled
 up; they ran again from the start once old build folders had been deleted,
 and only the second runs count.
 
@@ -99,6 +100,24 @@ and only the second runs count.
      - 0
      - 181,664
      - 1,323
+   * - product top
+     - seed 3
+     - 175
+     - 0
+     - 178,311
+     - 1,976
+   * - product top
+     - seed 4
+     - 175
+     - 0
+     - 178,533
+     - 1,986
+   * - product top
+     - seed 5
+     - 175
+     - 0
+     - 192,233
+     - 1,918
    * - grade top
      - seed 1
      - 175
@@ -111,6 +130,24 @@ and only the second runs count.
      - 0
      - 182,101
      - 1,339
+   * - grade top
+     - seed 3
+     - 175
+     - 0
+     - 182,570
+     - 2,001
+   * - grade top
+     - seed 4
+     - 175
+     - 0
+     - 180,540
+     - 1,981
+   * - grade top
+     - seed 5
+     - 175
+     - 0
+     - 193,600
+     - 1,967
 
 Product tile, four draws::
 
@@ -128,42 +165,42 @@ Product tile, four draws::
 Product top::
 
   windows: die 240.408 x 346.680 um, 25 x 35 = 875 windows
-  windows: row  34 ........#....##..........
-  windows: row  33 .#.##..#......#...#......
-  windows: row  32 ....#....#............#..
-  windows: row  31 #........####.#......#...
-  windows: row  30 .........########.......#
-  windows: row  29 .#......##.###.#.........
-  windows: row  28 .#.##...#..###.###...#...
+  windows: row  34 .#......#....##..........
+  windows: row  33 .#.##..#......#..##.#....
+  windows: row  32 #...#...##.#.....#....###
+  windows: row  31 #...#....########....##..
+  windows: row  30 ........##########......#
+  windows: row  29 .##.....#########......#.
+  windows: row  28 .#.##.#.#..###.###...#...
   windows: row  27 ........#########.#......
-  windows: row  26 .......##########........
-  windows: row  25 ....###.#.#######.##....#
-  windows: row  24 ....#....#.###.##.#.....#
-  windows: row  23 ....#.#.#..####.#..##....
-  windows: row  22 ...###..#.####.##........
-  windows: row  21 ........#.####..#.......#
-  windows: row  20 ..#.....##.###.##.....##.
-  windows: row  19 #.....#.#########.#......
-  windows: row  18 ..#.#...##########..##...
-  windows: row  17 ....###.##########....#.#
-  windows: row  16 ........#..###.##...#....
-  windows: row  15 ..#.....#.####.##........
-  windows: row  14 ...........###.####......
-  windows: row  13 ...#........##..#........
-  windows: row  12 ........########.........
-  windows: row  11 ..#........###.#....###..
-  windows: row  10 ...#.....#.###..#...#....
-  windows: row   9 ........#.####.#.#....##.
-  windows: row   8 #...##..#########.#......
-  windows: row   7 .##.....###.#####...#..#.
-  windows: row   6 ..#..#..##..#####...#.#..
-  windows: row   5 .##.#.#.###.#####........
-  windows: row   4 ..#.#...##....###........
-  windows: row   3 ..#.....##...#.#..###....
-  windows: row   2 ..#......#.#.##...#......
-  windows: row   1 .........#..##.#..#......
-  windows: row   0 #...#.#..#..............#
-  windows: 304 of 875 drawn at least once
+  windows: row  26 .#....############.#.....
+  windows: row  25 ..#.###.#.#######.##....#
+  windows: row  24 ##..#...######.##.##....#
+  windows: row  23 #.#.#.#.#########..##....
+  windows: row  22 ...###.#######.##........
+  windows: row  21 ........######..#.......#
+  windows: row  20 ..#.....######.##.....##.
+  windows: row  19 #.....#.############.....
+  windows: row  18 ..#.#.#.##########.###.#.
+  windows: row  17 #######.###########..##.#
+  windows: row  16 ........#.####.##...##..#
+  windows: row  15 ..#.##..######.##..#.....
+  windows: row  14 ...#...#...###.#####.....
+  windows: row  13 #..#...##..####.#....#...
+  windows: row  12 #.......########.........
+  windows: row  11 ..#..#.....######...###..
+  windows: row  10 ...#.....#####.###..#...#
+  windows: row   9 .#..#...#.####.#.#..#.###
+  windows: row   8 #...##..#########.#....#.
+  windows: row   7 .##...#.#########...##.#.
+  windows: row   6 ..#..##.##.#######..#.##.
+  windows: row   5 .##.#.#.#########..#.....
+  windows: row   4 ..#.##..##...####...#....
+  windows: row   3 ..#.....##...#.##.###....
+  windows: row   2 ..#......#.######.#......
+  windows: row   1 ...#.....#..##.#..#......
+  windows: row   0 ##..#.####..#.......#..##
+  windows: 408 of 875 drawn at least once
 
 .. list-table::
    :header-rows: 1
@@ -187,11 +224,11 @@ Product top::
    * - product top
      - 875
      - 535
-     - 3
-     - 304
-     - 313 (0 with a top signal wire)
-     - 38 (38 with one)
-     - 220 (87 with one)
+     - 6
+     - 408
+     - 275 (0 with a top signal wire)
+     - 23 (23 with one)
+     - 169 (57 with one)
    * - grade tile
      - 64
      - 0
@@ -203,15 +240,16 @@ Product top::
    * - grade top
      - 875
      - 489
-     - 3
-     - 305
-     - 313 (13 with a top signal wire)
-     - 36 (36 with one)
-     - 221 (106 with one)
+     - 6
+     - 404
+     - 272 (12 with a top signal wire)
+     - 21 (21 with one)
+     - 178 (81 with one)
 
-Each top was drawn three times, not the six that were planned: a top's
-draw took 22 to 33 minutes after the release build, and the session had
-room for these. Of the product top's windows
-not drawn, none inside a tile holds a signal wire of the top, and 125 outside
-the tiles do (38 over the SRAMs and 87 in the channels, the logic column or
-the margins). Those windows were not checked.
+Each top was drawn six times: the default draw, seeds 1 and 2 after the
+release build, and seeds 3 to 5 in a later session on the same layouts
+(their DEFs checked equal to the release's before the runs). Of the product
+top's windows not drawn, none inside a tile holds a signal wire of the top,
+and 80 outside the tiles do (23 over the SRAMs and 57 in the channels, the
+logic column or the margins); in the grade's top, 12 inside the tiles and
+102 outside them do. Those windows were not checked.
