@@ -13,8 +13,9 @@ draw on this page passed with no violation; the markers in rules that stock
 blocks break too are counted by sign-off apart and not judged.
 
 The tiles' seeds ran on one thread each, the tops' seed 1 on five threads
-each, seed 2 on seven and seeds 3 to 5 on five, the two tops side by side
-and beside the ECO sign-off runs of ``r26_eco_merge``. Seeds 2 and 3 of the
+each, seed 2 on seven, seeds 3 to 5 on five and seeds 6 to 8 on four, the
+two tops side by side; seeds 3 to 5 ran beside the ECO sign-off runs of
+``r26_eco_merge``, and seeds 6 to 8 at a lower priority beside a CI run. Seeds 2 and 3 of the
 tiles and seed 1 of the tops ran a first time beside the release build and stopped when the disk filled
 up; they ran again from the start once old build folders had been deleted,
 and only the second runs count.
@@ -118,6 +119,24 @@ and only the second runs count.
      - 0
      - 192,233
      - 1,918
+   * - product top
+     - seed 6
+     - 175
+     - 0
+     - 182,889
+     - 2,336
+   * - product top
+     - seed 7
+     - 175
+     - 0
+     - 176,510
+     - 2,456
+   * - product top
+     - seed 8
+     - 175
+     - 0
+     - 181,941
+     - 2,459
    * - grade top
      - seed 1
      - 175
@@ -148,6 +167,24 @@ and only the second runs count.
      - 0
      - 193,600
      - 1,967
+   * - grade top
+     - seed 6
+     - 175
+     - 0
+     - 185,601
+     - 2,383
+   * - grade top
+     - seed 7
+     - 175
+     - 0
+     - 181,473
+     - 2,535
+   * - grade top
+     - seed 8
+     - 175
+     - 0
+     - 184,074
+     - 2,546
 
 Product tile, four draws::
 
@@ -165,42 +202,42 @@ Product tile, four draws::
 Product top::
 
   windows: die 240.408 x 346.680 um, 25 x 35 = 875 windows
-  windows: row  34 .#......#....##..........
-  windows: row  33 .#.##..#......#..##.#....
-  windows: row  32 #...#...##.#.....#....###
+  windows: row  34 .#......#....###......#.#
+  windows: row  33 .#.##..#......#######....
+  windows: row  32 #...#...##.##....#....###
   windows: row  31 #...#....########....##..
   windows: row  30 ........##########......#
-  windows: row  29 .##.....#########......#.
-  windows: row  28 .#.##.#.#..###.###...#...
-  windows: row  27 ........#########.#......
-  windows: row  26 .#....############.#.....
-  windows: row  25 ..#.###.#.#######.##....#
-  windows: row  24 ##..#...######.##.##....#
-  windows: row  23 #.#.#.#.#########..##....
-  windows: row  22 ...###.#######.##........
-  windows: row  21 ........######..#.......#
-  windows: row  20 ..#.....######.##.....##.
-  windows: row  19 #.....#.############.....
-  windows: row  18 ..#.#.#.##########.###.#.
-  windows: row  17 #######.###########..##.#
-  windows: row  16 ........#.####.##...##..#
+  windows: row  29 .##.#...#########......#.
+  windows: row  28 .#.##.#.##.#######...#..#
+  windows: row  27 ...#..#.#########.###..#.
+  windows: row  26 ##....############.#...#.
+  windows: row  25 ..#.###.#########.###...#
+  windows: row  24 ##..#...#########.##....#
+  windows: row  23 #.###.#.#########..##....
+  windows: row  22 .#####.#######.###...#...
+  windows: row  21 ..#.....#######.#.......#
+  windows: row  20 ..###...######.##.....##.
+  windows: row  19 #....###############.#...
+  windows: row  18 ..#.##################.#.
+  windows: row  17 #######.###########.###.#
+  windows: row  16 .....#..#.#######..###..#
   windows: row  15 ..#.##..######.##..#.....
-  windows: row  14 ...#...#...###.#####.....
+  windows: row  14 ...#...###.###.#####.....
   windows: row  13 #..#...##..####.#....#...
   windows: row  12 #.......########.........
-  windows: row  11 ..#..#.....######...###..
-  windows: row  10 ...#.....#####.###..#...#
-  windows: row   9 .#..#...#.####.#.#..#.###
-  windows: row   8 #...##..#########.#....#.
+  windows: row  11 ..#..#...########...###..
+  windows: row  10 ...##.#.######.###..#..##
+  windows: row   9 .#..#..##.########..#.###
+  windows: row   8 #..####.#########.##...#.
   windows: row   7 .##...#.#########...##.#.
-  windows: row   6 ..#..##.##.#######..#.##.
-  windows: row   5 .##.#.#.#########..#.....
-  windows: row   4 ..#.##..##...####...#....
-  windows: row   3 ..#.....##...#.##.###....
-  windows: row   2 ..#......#.######.#......
-  windows: row   1 ...#.....#..##.#..#......
-  windows: row   0 ##..#.####..#.......#..##
-  windows: 408 of 875 drawn at least once
+  windows: row   6 #.#..##.##########..#.###
+  windows: row   5 .##.#.#.##########.#.#...
+  windows: row   4 ..#.##..##...######.#...#
+  windows: row   3 ###.....##..#####.###..##
+  windows: row   2 ..#..#...#.########......
+  windows: row   1 .#.#...#.#..##.#..#.....#
+  windows: row   0 ##..#.####..#.#.##..#..##
+  windows: 484 of 875 drawn at least once
 
 .. list-table::
    :header-rows: 1
@@ -224,11 +261,11 @@ Product top::
    * - product top
      - 875
      - 535
-     - 6
-     - 408
-     - 275 (0 with a top signal wire)
-     - 23 (23 with one)
-     - 169 (57 with one)
+     - 9
+     - 484
+     - 241 (0 with a top signal wire)
+     - 13 (13 with one)
+     - 137 (42 with one)
    * - grade tile
      - 64
      - 0
@@ -240,16 +277,16 @@ Product top::
    * - grade top
      - 875
      - 489
-     - 6
-     - 404
-     - 272 (12 with a top signal wire)
-     - 21 (21 with one)
-     - 178 (81 with one)
+     - 9
+     - 486
+     - 237 (9 with a top signal wire)
+     - 11 (11 with one)
+     - 141 (60 with one)
 
-Each top was drawn six times: the default draw, seeds 1 and 2 after the
-release build, and seeds 3 to 5 in a later session on the same layouts
+Each top was drawn nine times: the default draw, seeds 1 and 2 after the
+release build, and seeds 3 to 8 in a later session on the same layouts
 (their DEFs checked equal to the release's before the runs). Of the product
 top's windows not drawn, none inside a tile holds a signal wire of the top,
-and 80 outside the tiles do (23 over the SRAMs and 57 in the channels, the
-logic column or the margins); in the grade's top, 12 inside the tiles and
-102 outside them do. Those windows were not checked.
+and 55 outside the tiles do (13 over the SRAMs and 42 in the channels, the
+logic column or the margins); in the grade's top, 9 inside the tiles and 71
+outside them do. Those windows were not checked.
