@@ -255,11 +255,13 @@ read as zero.
      - any write starts a parameter swap; reads as zero
    * - 0x041
      - ``STATUS``
-     - read, write 1 to clear bits 1 to 3
+     - read, write 1 to clear bits 1, 2, 3 and 5
      - bit 0 ``PENDING``: a swap is pending; bit 1 ``REFUSED``: a write was
        refused; bit 2 ``DISCARDED``: a window was discarded; bit 3
        ``DROPPED``: a beat was dropped; bit 4 ``SWAP_VALID``:
-       ``SWAP_WINDOW`` holds the first window of the last swap
+       ``SWAP_WINDOW`` holds the first window of the last swap; bit 5
+       ``OVERFLOW``: a window was discarded for ring overflow (from release
+       1.4)
    * - 0x042
      - ``SWAP_WINDOW``
      - read
@@ -277,10 +279,61 @@ read as zero.
      - ``WINDOW_COUNT``
      - read
      - the input number ``q`` that the next ``in_start`` will take
+   * - 0x046
+     - ``ENGINE_ENABLE``
+     - read, write
+     - bit ``n`` enables engine ``n`` (tile ``u_tile_n``) for dispatch, bits
+       7:0; reset value 0xFF (from release 1.4)
 
 Writes to the read-only registers are acknowledged and have no effect. A
 write to the shadow set with bits set outside the two 10-bit fields stores
 only the fields.
+
+Status flags
+------------
+
+Bits 1, 2, 3 and 5 of ``STATUS`` are sticky. Each is set by its event and
+cleared by a write to ``STATUS`` with a 1 in its bit, and a write with a 0
+leaves it. ``STATUS.OVERFLOW`` is set when a window is discarded because its
+ring slot still holds a window that has not been read out to its engine. A
+restart (``in_start`` before the 32nd beat) discards a window too, and sets
+``STATUS.DISCARDED`` but not ``STATUS.OVERFLOW``. So when you run the block on
+fewer engines, you can tell from ``OVERFLOW`` that the input rate is above
+what the enabled engines take, rather than that the feed restarted windows.
+The flags are cleared by ``rst_n`` and left alone by ``reg_rst_n``.
+
+Engine enables
+--------------
+
+``ENGINE_ENABLE`` leaves engines out of dispatch, so that a block with a
+defective engine can still carry its quarter lane on the other seven. With
+every bit set, as after reset, the block works exactly as without the
+register. The scheduler gives the oldest complete window to the
+lowest-numbered engine that is both ready and enabled. A write changes only
+which engines take later windows:
+
+* An engine disabled while it decodes a window finishes that window, and its
+  words are sent in window order with the others.
+* An engine enabled again takes windows from the next dispatch on.
+* A dispatch in the core cycle in which the write takes effect goes by the
+  enables before the write.
+* With every engine disabled, complete windows wait in the ring in order of
+  ``q``, and a window whose ring slot still holds one of them is discarded as
+  in a ring overflow (``DISCARD_COUNT``, ``STATUS.DISCARDED``,
+  ``STATUS.DROPPED`` and ``STATUS.OVERFLOW``). Once an engine is enabled, the
+  waiting windows are dispatched in order of ``q``.
+* Table loads go to all eight tiles whatever the enables, and a swap
+  completes with or without enabled engines. ``SWAP_WINDOW`` is recorded by
+  the first window dispatched after the load, so with every engine disabled
+  ``STATUS.SWAP_VALID`` stays clear until an enabled engine takes a window.
+
+Each enabled engine decides one window of 448 symbols in 512 cycles. With
+seven engines the block decides 7 x 448 / 512 = 6.125 symbols per cycle and
+takes one window every 73.2 cycles without overflow, against the one window
+every 75.9 cycles (product) or 84.4 cycles (1.25 GHz grade) that a quarter
+lane brings. With fewer enabled engines than the input rate needs, the ring
+fills and windows are discarded for overflow. ``rst_n`` sets every bit of
+``ENGINE_ENABLE``, and ``reg_rst_n`` leaves it alone.
 
 Parameter swap
 --------------
@@ -337,6 +390,11 @@ Where requests meet
        access is served at a time
    * - a new sticky event and a write of 1 to its ``STATUS`` bit in one cycle
      - the event wins; the bit stays set
+   * - a write to ``ENGINE_ENABLE`` and a window dispatch in one cycle
+     - the window goes to an engine by the enables before the write
+   * - a write that disables the engine that a window was dispatched to in
+       the same cycle
+     - the engine decodes that window and sends its words
 
 Resets
 ------
@@ -355,6 +413,7 @@ effect a few cycles after the port changes.
    * - ``rst_n``
      - every core register: input writer, window numbering, feed scheduler,
        field model, register file, both parameter sets, status and counters,
+       engine enables (to 0xFF),
        output collector and sender, and the eight tiles with their table
        banks; the windows in flight are lost and no word of them is sent
      - both halves of the register bridge; a request is held unserved until
@@ -363,7 +422,8 @@ effect a few cycles after the port changes.
    * - ``reg_rst_n``
      - both halves of the register bridge; an access in progress is not
        acknowledged
-     - every core register, including the parameter sets and counters
+     - every core register, including the parameter sets, counters, status
+       flags and engine enables
      - 4 ``reg_clk`` cycles
    * - both
      - everything

@@ -119,6 +119,13 @@ the 26.5625 / 4 = 6.64 GBd (5.90 symbols per cycle) that a quarter lane needs.
 The full input rate for the sustained workload is one window per 64 cycles,
 which keeps all eight engines busy.
 
+With an engine left out in ``ENGINE_ENABLE``, seven engines decide
+7 x 448 / 512 = 6.125 symbols per cycle, still above the 5.90 of a quarter lane
+(5.31 at 1.25 GHz), so a block with one defective engine can carry its lane.
+The enable masks only the dispatch: an engine that is disabled keeps reading
+and decoding the window it has, because its window already holds a reorder
+slot and the output must come in order.
+
 Throughput is measured as the number of ``out_valid`` words times 32, divided
 by the cycles, over a whole number of 64-cycle periods that starts after the
 first 16 windows have been decided. At the full input rate it is exactly 7.0,
@@ -144,8 +151,8 @@ Each tile has a four-word (64-sample) prefetch buffer in the top, which
 rides out a 32-cycle write burst on its bank, the other engine's read on that
 bank and the read pipeline. An engine is ready for its next window as soon as
 its prefetch buffer holds the last word of its current window, or when it is
-idle. The oldest complete window goes to the lowest-numbered ready engine,
-and its beats follow the current window's last beat with no gap. A refill read
+idle. The oldest complete window goes to the lowest-numbered engine that is
+ready and enabled in ``ENGINE_ENABLE`` (from release 1.4), and its beats follow the current window's last beat with no gap. A refill read
 for a running window wins a bank over the first read of a new one. Window
 ``d + 16`` is dispatched only after reorder slot ``d mod 16`` has been sent, so
 a stalled engine can never have its reorder slot overwritten.
