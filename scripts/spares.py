@@ -12,6 +12,8 @@ INPUTS = {
     "aoi21": ["A1", "A2", "B"], "oai21": ["A1", "A2", "B"], "ao22": ["A1", "A2", "B1", "B2"],
     "xor2": ["A", "B"], "dff": ["CLK", "D"], "dffr": ["CLK", "D", "RESETN", "SETN"],
 }
+OUTPUTS = ("Y", "QN", "Q", "H", "L")
+KINDS = list(INPUTS) + ["tielo", "tiehi"]
 UNCOUNTED = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAP|FILLCELL)")
 
 
@@ -85,6 +87,27 @@ def spares_of(components):
     return {name: state for name, state in components.items() if SPARE.match(name.replace("\\", ""))}
 
 
+def is_used(name, connections):
+    """A spare is used once its output drives a net, and a tie once it
+    drives any net but its group's tie"""
+    group, kind = SPARE.match(name).groups()
+    for pin, net in connections.items():
+        if pin not in OUTPUTS or not net:
+            continue
+        if kind not in ("tielo", "tiehi") or not TIE_NET.match(net) or not net.startswith(f"spare_{group}_"):
+            return True
+    return False
+
+
+def kind_order(kind):
+    return KINDS.index(kind) if kind in KINDS else len(KINDS), kind
+
+
+def group_order(name):
+    group, kind = SPARE.match(name).groups()
+    return group, kind_order(kind)
+
+
 def check(args):
     failures = []
     print(f"spares: reading {args.floorplan_def}")
@@ -104,14 +127,25 @@ def check(args):
         if name not in planned:
             failures.append(f"{name} was added after the floorplan")
 
-    # Inputs on the group's ties or the clock, outputs open
+    # Inputs on the group's ties or the clock, outputs open. In an ECO'd
+    # layout a used spare is wired instead, and then every input must be on
+    # a net and a flop's clock must not be tied.
+    used = set()
     for name, (master, *_rest) in final.items():
         connections = pins.get(name, {})
-        group = SPARE.match(name).group(1)
+        group, kind = SPARE.match(name).groups()
         if master.startswith(("SDF", "ICG")):
             failures.append(f"{name} is a {master}")
+        if args.eco and is_used(name, connections):
+            used.add(name)
+            if TIE_NET.match(connections.get("CLK") or "-"):
+                failures.append(f"{name}/CLK is tied")
+            for pin in INPUTS.get(kind, []):
+                if not connections.get(pin):
+                    failures.append(f"{name}/{pin} is on no net")
+            continue
         for pin, net in connections.items():
-            if pin in ("Y", "QN", "Q", "H", "L"):
+            if pin in OUTPUTS:
                 if not name.endswith(("_tielo", "_tiehi")):
                     failures.append(f"{name}/{pin} drives {net}")
                 continue
@@ -131,26 +165,99 @@ def check(args):
     share = 100.0 * len(final) / max(1, len(counted))
     print(f"spares: {len(final)} spare cells in {len(groups)} groups, {share:.2f}% of {len(counted)} placed cells "
           f"(taps and fillers left out)")
+    if args.eco:
+        used_groups = {SPARE.match(name).group(1) for name in used}
+        print(f"spares: {len(used)} spare cells used by the ECO, from {len(used_groups)} groups")
     for failure in failures[:20]:
         print(f"spares: {failure}")
     if failures:
         print(f"spares: FAIL {len(failures)} faults")
         return 1
+    if args.eco:
+        print("spares: PASS every spare cell kept its cell and place; the unused ones have inputs tied or clocked "
+              "and outputs open, and the used ones every input on a net")
+        return 0
     print("spares: PASS every spare cell kept its cell and place, inputs tied or clocked, outputs open")
     return 0
 
 
+def usage(args):
+    print(f"spares: reading {args.base}")
+    _, base_components, base_pins = read_def(args.base)
+    print(f"spares: reading {args.eco}")
+    _, eco_components, eco_pins = read_def(args.eco)
+    base = spares_of(base_components)
+    eco = spares_of(eco_components)
+    if not base:
+        print("spares: FAIL the base holds no spare cell")
+        return 1
+    faults = [f"{name} is in the base only" for name in sorted(set(base) - set(eco))]
+    faults += [f"{name} is in the ECO'd layout only" for name in sorted(set(eco) - set(base))]
+    faults += [f"{name} changed from {base[name]} to {eco[name]}" for name in sorted(set(base) & set(eco))
+               if base[name] != eco[name]]
+    if faults:
+        for fault in faults[:20]:
+            print(f"spares: {fault}")
+        print(f"spares: FAIL the spare cells of the two layouts differ in {len(faults)} places")
+        return 1
+
+    # Sort every spare by group and kind
+    groups = {}
+    kinds = {}
+    before = []
+    for name in sorted(base, key=group_order):
+        group, kind = SPARE.match(name).groups()
+        was_used = is_used(name, base_pins.get(name, {}))
+        now_used = is_used(name, eco_pins.get(name, {}))
+        if was_used:
+            before.append(name)
+        state = "before" if was_used else "eco" if now_used else "left"
+        groups.setdefault(group, {"eco": [], "before": [], "left": []})[state].append(kind)
+        kinds.setdefault(kind, {"eco": 0, "before": 0, "left": 0})[state] += 1
+
+    # Print the groups, then the totals by kind
+    print("group  used by the ECO                                   left")
+    for group in sorted(groups):
+        entry = groups[group]
+        taken = " ".join(entry["eco"]) or "none"
+        if entry["before"]:
+            taken += f" (used before: {' '.join(entry['before'])})"
+        left = "all" if not entry["eco"] and not entry["before"] else " ".join(entry["left"]) or "none"
+        print(f"{group:<6} {taken:<49} {len(entry['left']):>2}: {left}")
+    print("kind    total  used  left")
+    totals = {"eco": 0, "before": 0, "left": 0}
+    for kind in sorted(kinds, key=kind_order):
+        counts = kinds[kind]
+        for state in totals:
+            totals[state] += counts[state]
+        used = counts["eco"] + counts["before"]
+        print(f"{kind:<7} {sum(counts.values()):>5} {used:>5} {counts['left']:>5}")
+    print(f"{'total':<7} {sum(totals.values()):>5} {totals['eco'] + totals['before']:>5} {totals['left']:>5}")
+    used_groups = sum(1 for entry in groups.values() if entry["eco"])
+    note = f", and {len(before)} were used in the base already" if before else ""
+    print(f"spares: the ECO used {totals['eco']} of {len(base)} spare cells, from {used_groups} of {len(groups)} "
+          f"groups; {totals['left']} are left{note}")
+    return 0
+
+
 def listing(args):
-    units, components, _ = read_def(args.def_file, want_nets=False)
+    units, components, pins = read_def(args.def_file, want_nets=args.state)
     final = spares_of(components)
     if not final:
         print("spares: FAIL no spare cell in the layout", file=sys.stderr)
         return 1
-    print("instance\tcell\tx_um\ty_um\torientation\tlevel\tgrade")
+    print("instance\tcell\tx_um\ty_um\torientation\tlevel\tgrade" + ("\tstate" if args.state else ""))
+    used = 0
     for name in sorted(final):
         master, _status, x, y, orient = final[name]
-        print(f"{name}\t{master}\t{x / units:.3f}\t{y / units:.3f}\t{orient}\t{args.level}\t{args.grade}")
-    print(f"spares: listed {len(final)} spare cells", file=sys.stderr)
+        row = f"{name}\t{master}\t{x / units:.3f}\t{y / units:.3f}\t{orient}\t{args.level}\t{args.grade}"
+        if args.state:
+            state = "used" if is_used(name, pins.get(name, {})) else "free"
+            used += state == "used"
+            row += f"\t{state}"
+        print(row)
+    note = f", {used} of them used" if args.state else ""
+    print(f"spares: listed {len(final)} spare cells{note}", file=sys.stderr)
     return 0
 
 
@@ -160,13 +267,19 @@ def main():
     checker = sub.add_parser("check", help="compare the spares of the floorplan with the routed layout")
     checker.add_argument("--floorplan-def", required=True)
     checker.add_argument("--def", dest="def_file", required=True)
+    checker.add_argument("--eco", action="store_true", help="the layout is ECO'd, and its used spares are wired")
     lister = sub.add_parser("list", help="print every spare cell as a table")
     lister.add_argument("--def", dest="def_file", required=True)
     lister.add_argument("--level", required=True)
     lister.add_argument("--grade", required=True)
+    lister.add_argument("--state", action="store_true", help="add a column that says whether a spare is used")
+    user = sub.add_parser("usage", help="list the spares that an ECO used and those left, group by group")
+    user.add_argument("--base", required=True, help="DEF of the base")
+    user.add_argument("--eco", required=True, help="DEF of the ECO'd layout")
     args = parser.parse_args()
+    commands = {"check": check, "list": listing, "usage": usage}
     try:
-        return check(args) if args.command == "check" else listing(args)
+        return commands[args.command](args)
     except DefError as error:
         print(f"spares: FAIL {error}")
         return 1
