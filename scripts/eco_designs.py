@@ -16,6 +16,7 @@ files or the request and run this script again.
 
     python3 scripts/eco_designs.py           write the files of every request
     python3 scripts/eco_designs.py --check   fail if a committed file differs
+    python3 scripts/eco_designs.py --check --request NAME   the same for one request
 """
 import argparse
 import json
@@ -137,11 +138,17 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--check", action="store_true", help="compare with the committed files")
     parser.add_argument("--root", type=Path, default=ROOT)
+    parser.add_argument("--request", help="the one request to write or compare")
     args = parser.parse_args()
     requests = sorted(path.parent.name for path in (args.root / "eco").glob("*/request.toml"))
     if not requests:
         print("eco_designs: FAIL: no request in eco/")
         return 1
+    if args.request:
+        if args.request not in requests:
+            print(f"eco_designs: FAIL: no request eco/{args.request}/request.toml")
+            return 1
+        requests = [args.request]
     failed = False
     for name in requests:
         for target, text in eco_files(args.root, name).items():

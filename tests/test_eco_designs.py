@@ -132,6 +132,16 @@ class EcoDesigns(unittest.TestCase):
         shutil.copy(os.path.join(ROOT, "tb", "mlse_top_tb.sv"), os.path.join(root, "eco", "fixture", "tb"))
         self.assertFails(self.run_script(root, "--check"), "designs/eco_fixture.json differs")
 
+    def test_one_request_is_compared_alone(self):
+        root = self.project()
+        for name in ("first", "second"):
+            self.request(root, name, f'level = "mlse_top"\nrtl = ["{CHANGED}"]\n', [CHANGED])
+        self.assertEqual(self.run_script(root).returncode, 0)
+        os.remove(os.path.join(root, "designs", "eco_second.json"))
+        self.assertEqual(self.run_script(root, "--check", "--request", "first").returncode, 0)
+        self.assertFails(self.run_script(root, "--check", "--request", "second"), "eco_second.json differs")
+        self.assertFails(self.run_script(root, "--check", "--request", "third"), "no request eco/third")
+
 
 if __name__ == "__main__":
     unittest.main()
