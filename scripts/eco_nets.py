@@ -43,6 +43,17 @@ def at_address(table, address):
     return value
 
 
+# Address bits 11 to 4 of a page of 16 registers
+CONTROL_PAGE = 0x040
+
+
+def at_page(table, address):
+    value = table.full
+    for bit, name in enumerate(ADDRESS[4:], 4):
+        value &= table[name] if (address >> bit) & 1 else table.inverse(name)
+    return value
+
+
 # Nets that a request can name as pin:@NAME. Each has its function over the
 # support registers, and the registers whose D cone must hold it together
 # with other register outputs, as the released RTL uses it. A request that
@@ -68,6 +79,45 @@ FUNCTIONS = {
             "u_bridge.held_rdata[2]": ["u_registers.discarded"],
             "u_bridge.held_rdata[3]": ["u_registers.dropped"],
             "u_bridge.held_rdata[4]": ["u_registers.swap_valid"],
+        },
+    },
+    "access": {
+        "meaning": "register access strobe",
+        "function": lambda table: access(table),
+        "users": {
+            "u_bridge.held_rdata[0]": [],
+            "u_bridge.held_rdata[7]": [],
+        },
+    },
+    "access_n": {
+        "meaning": "inverted register access strobe",
+        "function": lambda table: table.full ^ access(table),
+        "users": {
+            "u_bridge.held_rdata[0]": [],
+            "u_bridge.held_rdata[7]": [],
+        },
+    },
+    "access_write": {
+        "meaning": "register write strobe",
+        "function": lambda table: access(table) & table[WRITE],
+        "users": {
+            "u_registers.discard_count[0]": [],
+            "u_registers.refusal_count[0]": [],
+        },
+    },
+    "control_page": {
+        "meaning": "address in the control page 0x040 to 0x04F",
+        "function": lambda table: at_page(table, CONTROL_PAGE),
+        "users": {
+            "u_bridge.held_rdata[0]": ["u_registers.pending"],
+        },
+    },
+    "registers_reset_n": {
+        "meaning": "register file reset, active low",
+        "function": lambda table: table[REGISTERS_RESET],
+        "users": {
+            "u_registers.pending": [],
+            "u_registers.refused": [],
         },
     },
 }
@@ -481,6 +531,87 @@ def decompositions(values, target, full, limit=3):
     return found
 
 
+# Loads of a register output split between the base value and a changed one
+
+class Splitter:
+    """Sorts the loads of a register's outputs into those that keep the
+    base value and those that must see a changed one. A load keeps the base
+    value when every register pin that its cone reaches is one of the kept
+    registers' or the register's own D pin, and changes when none is a kept
+    register's. A buffer or inverter whose loads divide is looked through;
+    any other cell that feeds both kinds is an error."""
+
+    SKIPPED_PINS = {"SI", "SE"}
+
+    def __init__(self, graph):
+        self.graph = graph
+        self.memo = {}
+
+    def endpoints(self, net):
+        """Register and macro pins and ports that a net's combinational cone reaches"""
+        if net in self.memo:
+            return self.memo[net]
+        self.memo[net] = frozenset()
+        found = set()
+        if net in self.graph.netlist.ports:
+            found.add(("port", net))
+        for instance, pin in self.graph.loads.get(net, []):
+            found |= self.pin_endpoints(instance, pin)
+        self.memo[net] = frozenset(found)
+        return self.memo[net]
+
+    def pin_endpoints(self, instance, pin):
+        if self.graph.is_combinational(instance):
+            found = set()
+            for output in self.graph.outputs(instance):
+                found |= self.endpoints(instance.pins[output])
+            return found
+        info = self.graph.pins(instance).get(pin, {})
+        if info.get("clock") == "true" or pin in self.SKIPPED_PINS:
+            return set()
+        return {(instance.name.split("$")[0], pin)}
+
+    def loads(self, register, keep, context):
+        """(instance, pin, inverted) of each load that must change, where
+        inverted tells that the pin's net carries the register's complement"""
+        def kept(endpoint):
+            name, pin = endpoint
+            base = name.split("[")[0]
+            return base in keep or name in keep or (name == register and pin == "D")
+
+        def strictly_kept(endpoint):
+            name = endpoint[0]
+            return name.split("[")[0] in keep or name in keep
+
+        moved = []
+        work = [(net, inverted) for net, inverted in self.graph.register_outputs(register).items()]
+        own = self.graph.register(register)
+        while work:
+            net, inverted = work.pop()
+            for instance, pin in sorted(self.graph.loads.get(net, []), key=lambda item: (item[0].name, item[1])):
+                if instance is own:
+                    continue
+                reached = self.pin_endpoints(instance, pin)
+                if all(kept(endpoint) for endpoint in reached):
+                    continue
+                if not any(strictly_kept(endpoint) for endpoint in reached):
+                    moved.append((instance.name, pin, inverted))
+                    continue
+                outputs = self.graph.outputs(instance)
+                tree = self.graph.function(instance, outputs[0]) if self.graph.is_combinational(instance) \
+                    and len(outputs) == 1 else None
+                if tree is not None and tree[0] == "name":
+                    work.append((instance.pins[outputs[0]], inverted))
+                elif tree is not None and tree[0] == "not" and tree[1][0] == "name":
+                    work.append((instance.pins[outputs[0]], not inverted))
+                else:
+                    raise NetsError(f"{context}: {instance.name}/{pin} ({instance.cell}) feeds both kept "
+                                    f"and changed registers, so its loads cannot be split")
+        if not moved:
+            raise NetsError(f"{context}: no load of {register} reaches a register other than the kept ones")
+        return moved
+
+
 def find(netlist_path, liberty_paths, names):
     """Reference of each named net in a base netlist: the driver pin
     (pin:INSTANCE/PIN), or tie:0 for a second term that is not needed"""
@@ -547,8 +678,9 @@ def main():
     parser = argparse.ArgumentParser(description="Find the nets that an ECO request names by function in a base netlist.")
     parser.add_argument("netlist", help="flat base netlist (the routed final.v)")
     parser.add_argument("--lib", nargs="+", help="Liberty views of the netlist's cells (default: the kit's slow corner)")
-    parser.add_argument("--net", nargs="+", default=sorted(FUNCTIONS),
-                        help="nets to find, as NAME or as the terms NAME.0 and NAME.1")
+    parser.add_argument("--net", nargs="+", default=["status_access_n", "status_write"],
+                        help="nets to find, as NAME or as the terms NAME.0 and NAME.1 "
+                        f"(default: the STATUS nets; known: {', '.join(sorted(FUNCTIONS))})")
     parser.add_argument("--expect", nargs="+", default=[], metavar="NAME=REFERENCE",
                         help="fail unless each named net is found as this reference (INSTANCE/PIN or tie:0)")
     args = parser.parse_args()

@@ -61,7 +61,7 @@ def check_function(reference, context):
 
 
 def check(request, folder):
-    unknown = set(request) - {"level", "rtl", "cell", "reconnect", "merge"}
+    unknown = set(request) - {"level", "rtl", "tb", "plusargs", "cell", "reconnect", "merge", "split"}
     if unknown:
         raise RequestError(f"unknown keys {sorted(unknown)}")
     if request.get("level") not in LEVELS:
@@ -72,6 +72,13 @@ def check(request, folder):
     for name in rtl:
         if not (folder / name).is_file():
             raise RequestError(f"changed RTL file {name} is not in {folder}")
+    for name in request.get("tb", []):
+        if not isinstance(name, str) or not (folder / name).is_file():
+            raise RequestError(f"changed testbench file {name} is not in {folder}")
+    plusargs = request.get("plusargs", [])
+    if not isinstance(plusargs, list) or not all(isinstance(entry, str) and entry.startswith("+")
+                                                 for entry in plusargs):
+        raise RequestError("plusargs must list the added bench runs, each as +NAME=VALUE options")
 
     cells = request.get("cell", [])
     if not cells:
@@ -118,10 +125,18 @@ def check(request, folder):
         loads.setdefault(entry["net"], []).append(entry["pin"])
     reconnected = {entry["pin"] for entry in request.get("reconnect", [])}
     for entry in request.get("merge", []):
-        if set(entry) != {"name", "pin", "set_n"} or not all(isinstance(value, str) for value in entry.values()):
+        pair = "set" in entry
+        if pair:
+            if set(entry) != {"name", "pin", "set", "set_n"} or not isinstance(entry["name"], str) \
+                    or not isinstance(entry["pin"], str) \
+                    or not all(isinstance(entry[key], list) and len(entry[key]) == 2
+                               and all(isinstance(value, str) for value in entry[key]) for key in ("set", "set_n")):
+                raise RequestError(f"merge entry {entry} needs a name, a pin INSTANCE/PIN, and set and set_n "
+                                   f"as two nets each")
+        elif set(entry) != {"name", "pin", "set_n"} or not all(isinstance(value, str) for value in entry.values()):
             raise RequestError(f"merge entry {entry} needs exactly a name, a pin INSTANCE/PIN and a net set_n")
         name = entry["name"]
-        expanded = {f"{name}_nand", f"{name}_inv"}
+        expanded = {f"{name}_ao22"} if pair else {f"{name}_nand", f"{name}_inv"}
         if not re.fullmatch(r"[a-z][a-z0-9_]*", name) or name in names or expanded & names:
             raise RequestError(f"merge name '{name}' is missing, not a whole lower-case word or repeated")
         names |= {name} | expanded
@@ -130,9 +145,27 @@ def check(request, folder):
         if entry["pin"] in reconnected:
             raise RequestError(f"merge {name}: pin {entry['pin']} is also reconnected")
         reconnected.add(entry["pin"])
-        if not entry["set_n"].startswith("new:") or not REFERENCE.match(entry["set_n"]):
-            raise RequestError(f"merge {name}: set_n '{entry['set_n']}' must be a new net of the request")
-        loads.setdefault(entry["set_n"], []).append(f"merge {name}")
+        terms = entry["set"] + entry["set_n"] if pair else [entry["set_n"]]
+        for term in terms:
+            if not term.startswith("new:") or not REFERENCE.match(term):
+                raise RequestError(f"merge {name}: set term '{term}' must be a new net of the request")
+            loads.setdefault(term, []).append(f"merge {name}")
+    for entry in request.get("split", []):
+        if set(entry) != {"name", "register", "keep", "value", "value_n"}:
+            raise RequestError(f"split entry {entry} needs exactly a name, a register, keep, value and value_n")
+        name = entry["name"]
+        if not re.fullmatch(r"[a-z][a-z0-9_]*", name) or name in names:
+            raise RequestError(f"split name '{name}' is missing, not a whole lower-case word or repeated")
+        names.add(name)
+        if not isinstance(entry["register"], str) or "/" in entry["register"] or "$" in entry["register"]:
+            raise RequestError(f"split {name}: register '{entry['register']}' must be an RTL register name")
+        if not isinstance(entry["keep"], list) or not entry["keep"] or \
+                not all(isinstance(item, str) and item for item in entry["keep"]):
+            raise RequestError(f"split {name}: keep must list the registers whose loads keep the base value")
+        for key in ("value", "value_n"):
+            if not isinstance(entry[key], str) or not entry[key].startswith("new:") or not REFERENCE.match(entry[key]):
+                raise RequestError(f"split {name}: {key} '{entry[key]}' must be a new net of the request")
+            loads.setdefault(entry[key], []).append(f"split {name}")
     for reference, users in loads.items():
         if reference.startswith("new:") and reference not in drivers:
             raise RequestError(f"net {reference} is read by {users} and driven by no cell")
@@ -210,6 +243,17 @@ def expand_merges(request, chosen):
     reconnects = []
     for entry in request.get("merge", []):
         name, pin, set_n = entry["name"], chosen[entry["name"]], entry["set_n"]
+        if "set" in entry:
+            # One AO22: at the pin the data ORed with the AND of the set
+            # terms, behind it the base net ANDed with the OR of their
+            # complements
+            if pin == entry["pin"]:
+                pins = {"A1": f"pin:{pin}", "A2": "tie:1", "B1": entry["set"][0], "B2": entry["set"][1]}
+            else:
+                pins = {"A1": f"pin:{pin}", "A2": set_n[0], "B1": f"pin:{pin}", "B2": set_n[1]}
+            cells.append({"name": f"{name}_ao22", "kind": "AO22", "pins": {**pins, "Y": f"new:{name}_out"}})
+            reconnects.append({"pin": pin, "net": f"new:{name}_out"})
+            continue
         if pin == entry["pin"]:
             cells.append({"name": f"{name}_inv", "kind": "INV",
                           "pins": {"A": f"pin:{pin}", "Y": f"new:{name}_base_n"}})
@@ -224,6 +268,26 @@ def expand_merges(request, chosen):
     request["cell"] = cells + request["cell"]
     request["reconnect"] = request.get("reconnect", []) + reconnects
     request["merge"] = []
+
+
+def prune(request):
+    """Leave out the cells whose every output is read by nothing, since a
+    merge or split took the other form; repeated until none is left"""
+    while True:
+        used = {entry["net"] for entry in request.get("reconnect", [])}
+        used |= {reference for cell in request["cell"] for pin, reference in cell["pins"].items()
+                 if pin not in KINDS[cell["kind"]][2]}
+        kept = []
+        for cell in request["cell"]:
+            outputs = [cell["pins"][pin] for pin in KINDS[cell["kind"]][2] if cell["pins"][pin] != "open"]
+            if outputs and not any(reference in used for reference in outputs):
+                print(f"eco request: cell {cell['name']} left out, since nothing reads {', '.join(outputs)}",
+                      file=sys.stderr)
+                continue
+            kept.append(cell)
+        if len(kept) == len(request["cell"]):
+            return
+        request["cell"] = kept
 
 
 def write_merges_tcl(request, stream):
@@ -260,6 +324,41 @@ def resolve(request, base, liberty):
         if entry["net"].startswith("pin:@"):
             entry["net"] = found[entry["net"][5:]]
     return found
+
+
+def expand_splits(request, base, liberty):
+    """Put a reconnect in place of each load of a split register that must
+    see the changed value: value where the load's net carries the register's
+    value, value_n where it carries the complement"""
+    splits = request.get("split", [])
+    if not splits:
+        return {}
+    if not pathlib.Path(base).is_file():
+        raise RequestError(f"the request splits register loads and there is no base netlist {base}")
+    try:
+        netlist = eco_nets.eco_netlist.Netlist(str(base))
+        views = eco_nets.eco_netlist.read_liberty(liberty, {instance.cell for instance in netlist.order})
+        splitter = eco_nets.Splitter(eco_nets.Graph(netlist, views))
+        moved = {}
+        for entry in splits:
+            loads = splitter.loads(entry["register"], set(entry["keep"]), f"split {entry['name']}")
+            moved[entry["name"]] = loads
+    except (eco_nets.NetsError, eco_nets.eco_netlist.EcoError) as error:
+        raise RequestError(f"splits on {base}: {error}")
+    taken = {entry["pin"] for entry in request.get("reconnect", [])}
+    for entry in splits:
+        for instance, pin, inverted in moved[entry["name"]]:
+            reference = f"{instance}/{pin}"
+            if reference in taken:
+                raise RequestError(f"split {entry['name']}: pin {reference} is also reconnected")
+            taken.add(reference)
+            net = entry["value_n"] if inverted else entry["value"]
+            request.setdefault("reconnect", []).append({"pin": reference, "net": net})
+    request["split"] = []
+
+    # A side of a split that no load takes leaves its cell without a load
+    prune(request)
+    return moved
 
 
 def toml_string(text):
@@ -377,6 +476,15 @@ def main():
         return 1
     for name, reference in found.items():
         print(f"eco request: pin:@{name} is {reference} in {base}", file=sys.stderr)
+    try:
+        moved = expand_splits(request, base, args.lib or eco_nets.default_liberty())
+    except RequestError as error:
+        print(f"eco request: FAIL {error}", file=sys.stderr)
+        return 1
+    for name, loads in moved.items():
+        listing = ", ".join(f"{instance}/{pin}{' (complement)' if inverted else ''}" for instance, pin, inverted in loads)
+        print(f"eco request: split {name} moves {len(loads)} loads: {listing}", file=sys.stderr)
+    prune(request)
     if args.resolved:
         with open(args.resolved, "w") as stream:
             write_toml(request, args.request, base, found, stream, chosen)

@@ -190,7 +190,7 @@ class EcoDesigns(unittest.TestCase):
     def test_stale_file_fails(self):
         root = tempfile.mkdtemp()
         self.addCleanup(shutil.rmtree, root)
-        for name in ("design.json", "designs", "signoff", "eco"):
+        for name in ("design.json", "designs", "signoff", "eco", "tb"):
             source = os.path.join(ROOT, name)
             if os.path.isdir(source):
                 shutil.copytree(source, os.path.join(root, name))
@@ -206,7 +206,7 @@ class EcoDesigns(unittest.TestCase):
     def test_missing_grade_file_fails(self):
         root = tempfile.mkdtemp()
         self.addCleanup(shutil.rmtree, root)
-        for name in ("design.json", "designs", "signoff", "eco"):
+        for name in ("design.json", "designs", "signoff", "eco", "tb"):
             source = os.path.join(ROOT, name)
             if os.path.isdir(source):
                 shutil.copytree(source, os.path.join(root, name))
