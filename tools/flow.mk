@@ -401,30 +401,45 @@ bumps: $(RESULTS)/2_4_floorplan_pdn.odb
 	  RUN_LOG_NAME_STEM=2_9_bumps > $(LOGS)/2_9_bumps.make.log 2>&1 || (tail -20 $(LOGS)/2_9_bumps.make.log; exit 1)
 	@grep "^bumps:" $(LOGS)/2_9_bumps.log
 
+# Top only: ECO=NAME points flat timing and the simulations at the ECO'd
+# layout in BUILD/mlse_top/eco/NAME, taken as it stands, and they write
+# beside it. CHECKS_OUT=DIR writes their output there instead.
+CHECKED_DIR = $(if $(ECO),$(REAL)/eco/$(ECO),$(REAL))
+CHECKED_NAME = $(if $(ECO),$(BUILD)/eco/$(ECO),$(BUILD))
+CHECKS_DIR = $(abspath $(or $(CHECKS_OUT),$(CHECKED_DIR)))
+define checked_layout
+	@if [ -n "$(ECO)" ]; then for type in $(1); do [ -s $(CHECKED_DIR)/final.$$type ] \
+	  || { echo "[flow] no ECO'd layout $(CHECKED_NAME)/final.$$type, make top_meco ECO=$(ECO) first"; exit 1; }; done; fi
+endef
+
 # Top only: flat timing with the tiles' routed netlists and parasitics, one
 # corner, mode and view a session
-FLAT_DIR := $(REAL)/flat
-flat_timing: $(REAL)/final.def
-	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR) $(RECORDS)
+FLAT_DIR = $(CHECKS_DIR)/flat
+flat_timing: $(if $(ECO),,$(REAL)/final.def)
+	$(call checked_layout,def v spef)
+	@echo "[flow] flat timing of $(CHECKED_NAME)/final.v"
+	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR) $(CHECKS_DIR)/records
 	@for corner in slow fast; do for mode in func shift; do for view in flat abstract; do \
 	  echo "$$corner $$mode $$view"; done; done; done | \
 	  xargs -P $(FLAT_JOBS) -L 1 sh -c 'FLAT_CORNER=$$0 FLAT_MODE=$$1 FLAT_VIEW=$$2 FLAT_OUT=$(FLAT_DIR) \
-	    FLAT_TOP_NETLIST=$(REAL)/final.v FLAT_TOP_SPEF=$(REAL)/final.spef \
+	    FLAT_TOP_NETLIST=$(CHECKED_DIR)/final.v FLAT_TOP_SPEF=$(CHECKED_DIR)/final.spef \
 	    FLAT_TILE_NETLIST=$(FLAT_TILE)/final.v FLAT_TILE_SPEF=$(FLAT_TILE)/final.spef FLAT_TILE_VIEWS=$(TILE_VIEWS) \
 	    $(LAYPNR) -threads 1 -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$$2_$$1_$$0.log 2>&1; \
 	    grep "^flat:" $(FLAT_DIR)/$$2_$$1_$$0.log || echo "flat: $$2 $$1 $$0 FAIL, no figures"'
-	@python3 scripts/flat_compare.py $(FLAT_DIR) | tee $(RECORDS)/flat_timing.txt; exit $${PIPESTATUS[0]}
+	@python3 scripts/flat_compare.py $(FLAT_DIR) | tee $(CHECKS_DIR)/records/flat_timing.txt; exit $${PIPESTATUS[0]}
 
 # Top only: scan shift through every chain and the control outputs after
 # reset, in the simulator on the routed top with each tile's routed netlist,
 # the platform's cell models and the SRAM models. The chains run through the
 # tiles, so their lengths and polarities come from both netlists.
 .PHONY: sims
-SIMS_DIR ?= $(abspath $(shell mkdir -p $(GRADE_BUILD)/top_sims && realpath $(GRADE_BUILD)/top_sims))
+SIMS_BASE_DIR = $(abspath $(shell mkdir -p $(GRADE_BUILD)/top_sims && realpath $(GRADE_BUILD)/top_sims))
+SIMS_DIR ?= $(if $(ECO)$(CHECKS_OUT),$(CHECKS_DIR)/top_sims,$(SIMS_BASE_DIR))
 SIMS_THREADS ?= 3
 SIMS_CHAINS = $(shell echo $$(( $(lastword $(SCAN_CHAIN_INDICES)) + 1 )))
-SIMS_FILES = $(SIMS_DIR)/cells_*.v $(FLAT_TILE)/final.v $(REAL)/final.v $(abspath $(wildcard models/*.sv))
+SIMS_FILES = $(SIMS_DIR)/cells_*.v $(FLAT_TILE)/final.v $(CHECKED_DIR)/final.v $(abspath $(wildcard models/*.sv))
 sims:
+	$(call checked_layout,v)
 	@mkdir -p $(SIMS_DIR)
 	@failed=""; \
 	echo "[sims] cell models for the simulator in $(SIMS_DIR)"; \
@@ -435,8 +450,8 @@ sims:
 	  sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" -e '/^primitive/,/^endprimitive/d' $$model \
 	    > $(SIMS_DIR)/cells_$${vt}_$$(basename $$model); \
 	done; done; \
-	echo "[sims] scan chains of $(BUILD)/final.v through the tiles"; \
-	chains="$$(python3 scripts/scan_chains.py $(REAL)/final.v --chains $(SIMS_CHAINS) \
+	echo "[sims] scan chains of $(CHECKED_NAME)/final.v through the tiles"; \
+	chains="$$(python3 scripts/scan_chains.py $(CHECKED_DIR)/final.v --chains $(SIMS_CHAINS) \
 	  --block mlse_tile=$(FLAT_TILE)/final.v --plusargs 2> $(SIMS_DIR)/chains.log)" || failed="$$failed chains"; \
 	grep "^chains:" $(SIMS_DIR)/chains.log | tail -$$(( $(SIMS_CHAINS) + 2 )); \
 	echo "[sims] scan shift through all $(SIMS_CHAINS) chains"; \
@@ -624,3 +639,16 @@ MECO_SIGNOFF_NAME = eco_$(ECO)$(GRADE_SUFFIX)
 meco_signoff: meco_request
 	signoff run signoff/$(MECO_SIGNOFF_NAME).toml --only $(MECO_SIGNOFF_GROUPS) -j $(NUM_CORES) \
 	  --out build/signoff/$(MECO_SIGNOFF_NAME) $(SIGNOFF_ARGS)
+
+# Full sign-off of the ECO'd layout, every group included, for a request
+# that brings its own bench files and runs. RELEASE=1 holds it to the
+# release bars. The request's design and sign-off files must be those that
+# scripts/eco_designs.py writes, or the bench would judge another request.
+.PHONY: meco_signoff_full
+meco_signoff_full: meco_request
+	@python3 scripts/eco_designs.py --check --request $(ECO) || \
+	  { echo "[meco] the design or sign-off files of $(ECO) are stale, run scripts/eco_designs.py"; exit 1; }
+	@python3 -c 'import sys, tomllib; sys.exit(0 if tomllib.load(open(sys.argv[1], "rb")).get("tb") else 1)' \
+	  $(MECO_REQUEST) || echo "[meco] note: $(MECO_REQUEST) brings no bench files, so the released bench runs on the changed RTL"
+	signoff run signoff/$(MECO_SIGNOFF_NAME).toml -j $(NUM_CORES) --out build/signoff/$(MECO_SIGNOFF_NAME) \
+	  $(if $(filter 1,$(RELEASE)),--release) $(SIGNOFF_ARGS)

@@ -3,6 +3,25 @@
 include tools/flow.mk
 .DEFAULT_GOAL := handoff
 
+# ECO=NAME hands off the metal-only ECO of eco/NAME, from BUILD/eco/NAME
+# with its own sign-off report, in place of the routed base
+ifneq ($(ECO),)
+  HANDOFF_ECO_LEVEL := $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["level"])' \
+    eco/$(ECO)/request.toml 2>/dev/null)
+  ifneq ($(HANDOFF_ECO_LEVEL),$(LEVEL))
+    $(error eco/$(ECO)/request.toml cannot be read or is a request on '$(HANDOFF_ECO_LEVEL)', not on $(LEVEL))
+  endif
+  HANDOFF_BUILD := $(BUILD)/eco/$(ECO)
+  HANDOFF_ORIGIN := written by the metal-only ECO $(ECO) on the base in $(BUILD)
+  SIGNOFF_OUT := build/signoff/eco_$(ECO)$(GRADE_SUFFIX)
+  HANDOFF_ECO_FILES := designs/eco_$(ECO)$(GRADE_SUFFIX).json $(addprefix eco/$(ECO)/,$(shell python3 -c \
+    'import sys, tomllib; request = tomllib.load(open(sys.argv[1], "rb")); print(" ".join(request["rtl"] + request.get("tb", [])))' \
+    eco/$(ECO)/request.toml))
+else
+  HANDOFF_BUILD := $(BUILD)
+  HANDOFF_ORIGIN := as built by make
+endif
+
 # Each grade hands off into its build: build/handoff for the 1.125 GHz
 # product, build/g1250/handoff for the 1.25 GHz grade
 HANDOFF_DIR := $(abspath $(GRADE_BUILD)/handoff/$(LEVEL))
@@ -33,9 +52,9 @@ corner_libs = case $$corner in slow) libs="$(HANDOFF_LIBS_slow)";; \
 # Inputs of the sign-off report that the hand-off is made from. They must be
 # the ones signed off, or the level is handed off as not signed off.
 HANDOFF_SIGNED_mlse_top = $(foreach corner,$(HANDOFF_CORNERS),$(GRADE_BUILD)/mlse_tile/views/mlse_tile_$(corner).lib)
-HANDOFF_SIGNED = $(BUILD)/final.def=$(HANDOFF_DIR)/$(DESIGN_NAME).def \
-  $(BUILD)/final.gds=$(HANDOFF_DIR)/$(DESIGN_NAME).gds \
-  constraints/$(LEVEL).sdc constraints/$(LEVEL)_shift.sdc $(HANDOFF_SIGNED_$(LEVEL))
+HANDOFF_SIGNED = $(HANDOFF_BUILD)/final.def=$(HANDOFF_DIR)/$(DESIGN_NAME).def \
+  $(HANDOFF_BUILD)/final.gds=$(HANDOFF_DIR)/$(DESIGN_NAME).gds \
+  constraints/$(LEVEL).sdc constraints/$(LEVEL)_shift.sdc $(HANDOFF_SIGNED_$(LEVEL)) $(HANDOFF_ECO_FILES)
 HANDOFF_MANIFEST = python3 scripts/handoff_manifest.py --level $(LEVEL) --report $(SIGNOFF_OUT)/report.json \
   $(addprefix --signed ,$(HANDOFF_SIGNED)) $(if $(filter 1,$(HANDOFF_ALLOW_UNSIGNED)),--allow-unsigned)
 
@@ -54,20 +73,20 @@ endef
 .PHONY: handoff handoff_copy handoff_spef handoff_netlist handoff_constraints handoff_views handoff_spares handoff_check handoff_sdc_check
 
 # Copy the database as built by make, and fail if the build rewrote it meanwhile
-HANDOFF_FROM = $(foreach type,odb def gds v,$(BUILD)/final.$(type))
+HANDOFF_FROM = $(foreach type,odb def gds v,$(HANDOFF_BUILD)/final.$(type))
 handoff_copy:
-	@echo "[handoff] $(LEVEL) from $(BUILD) into $(HANDOFF_DIR)"
+	@echo "[handoff] $(LEVEL) from $(HANDOFF_BUILD) into $(HANDOFF_DIR)"
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	@before="$$(stat -c '%n %s %Y' $(HANDOFF_FROM))" || exit 1; \
 	for type in odb def gds v; do \
-	  cp $(BUILD)/final.$$type $(HANDOFF_DIR)/$(DESIGN_NAME).$$type || exit 1; \
+	  cp $(HANDOFF_BUILD)/final.$$type $(HANDOFF_DIR)/$(DESIGN_NAME).$$type || exit 1; \
 	done; \
 	[ "$$before" = "$$(stat -c '%n %s %Y' $(HANDOFF_FROM))" ] || \
-	  { echo "[handoff] FAIL: $(BUILD)/final.* changed while copied, run again"; exit 1; }
-	@{ printf '%s\t-\t%s\n' $(DESIGN_NAME).odb "$(BUILD)/final.odb as built by make"; \
-	  printf '%s\t-\t%s\n' $(DESIGN_NAME).def "$(BUILD)/final.def as built by make"; \
-	  printf '%s\t-\t%s\n' $(DESIGN_NAME).gds "$(BUILD)/final.gds as built by make"; \
-	  printf '%s\t-\t%s\n' $(DESIGN_NAME).v "$(BUILD)/final.v as built by make, without cells that have no signal pin"; \
+	  { echo "[handoff] FAIL: $(HANDOFF_BUILD)/final.* changed while copied, run again"; exit 1; }
+	@{ printf '%s\t-\t%s\n' $(DESIGN_NAME).odb "$(HANDOFF_BUILD)/final.odb $(HANDOFF_ORIGIN)"; \
+	  printf '%s\t-\t%s\n' $(DESIGN_NAME).def "$(HANDOFF_BUILD)/final.def $(HANDOFF_ORIGIN)"; \
+	  printf '%s\t-\t%s\n' $(DESIGN_NAME).gds "$(HANDOFF_BUILD)/final.gds $(HANDOFF_ORIGIN)"; \
+	  printf '%s\t-\t%s\n' $(DESIGN_NAME).v "$(HANDOFF_BUILD)/final.v $(HANDOFF_ORIGIN), without cells that have no signal pin"; \
 	} > $(HANDOFF_MADE)
 	@$(HANDOFF_MANIFEST) run > $(HANDOFF_RUN); status=$$?; cat $(HANDOFF_RUN); exit $$status
 
@@ -83,7 +102,7 @@ handoff_spef:
 	    from=$(SIGNOFF_OUT)/parasitics/$$key.spef; \
 	    note="$$from, the extraction that sign-off timed at $$key, and the same file at every corner because the kit has one rules file"; \
 	  else \
-	    from=$(BUILD)/final.spef; \
+	    from=$(HANDOFF_BUILD)/final.spef; \
 	    note="$$from, the flow's extraction of the final database, and the same file at every corner because the kit has one rules file"; \
 	  fi; \
 	  cp $$from $(HANDOFF_DIR)/$$spef || { echo "[handoff] FAIL: no $$from"; exit 1; }; \
@@ -162,10 +181,11 @@ else
 	@printf '%s\t-\t%s\n' $(DESIGN_NAME).lef "written from $(DESIGN_NAME).odb (write_abstract_lef -bloat_occupied_layers)" >> $(HANDOFF_MADE)
 endif
 
-# Spare cells of the level: instance, cell, place, level and grade
+# Spare cells of the level: instance, cell, place, level and grade, and
+# after an ECO whether each is used
 handoff_spares:
 	@python3 scripts/spares.py list --def $(HANDOFF_DIR)/$(DESIGN_NAME).def --level $(LEVEL) --grade $(GRADE) \
-	  > $(HANDOFF_DIR)/$(DESIGN_NAME)_spares.tsv
+	  $(if $(ECO),--state) > $(HANDOFF_DIR)/$(DESIGN_NAME)_spares.tsv
 	@printf '%s\t-\t%s\n' $(DESIGN_NAME)_spares.tsv "spare cells listed from $(DESIGN_NAME).def by scripts/spares.py" \
 	  >> $(HANDOFF_MADE)
 
