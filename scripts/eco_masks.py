@@ -155,7 +155,6 @@ def equalize_layers(layouts):
     for layout in layouts:
         for info in infos.values():
             layout.layer(info)
-    return sorted(infos)
 
 
 def instance_shapes(layout, arrays, cache):
