@@ -86,6 +86,7 @@ def check(request, folder):
     names = set()
     drivers = {}
     loads = {}
+    groups = {}
     for cell in cells:
         name = cell.get("name", "")
         if not re.fullmatch(r"[a-z][a-z0-9_]*", name) or name in names:
@@ -95,6 +96,18 @@ def check(request, folder):
         if kind not in KINDS:
             raise RequestError(f"cell {name}: kind '{kind}' is not a spare kind")
         _, inputs, outputs = KINDS[kind]
+        unknown_keys = set(cell) - {"name", "kind", "pins", "near", "together"}
+        if unknown_keys:
+            raise RequestError(f"cell {name}: unknown keys {sorted(unknown_keys)}")
+        near = cell.get("near")
+        if near is not None and (not isinstance(near, str) or not re.fullmatch(r"\S+/\w+", near)
+                                 or near.startswith("@")):
+            raise RequestError(f"cell {name}: near '{near}' is not a base pin INSTANCE/PIN")
+        together = cell.get("together")
+        if together is not None and (not isinstance(together, str) or not re.fullmatch(r"[a-z][a-z0-9_]*", together)):
+            raise RequestError(f"cell {name}: together '{together}' is not a whole lower-case word")
+        if together is not None:
+            groups.setdefault(together, []).append(near)
         pins = cell.get("pins", {})
         if set(pins) != set(inputs + outputs):
             raise RequestError(f"cell {name}: pins {sorted(pins)} are not those of {kind} {sorted(inputs + outputs)}")
@@ -127,7 +140,9 @@ def check(request, folder):
     for entry in request.get("merge", []):
         pair = "set" in entry
         if pair:
-            if set(entry) != {"name", "pin", "set", "set_n"} or not isinstance(entry["name"], str) \
+            if entry.get("form", "oai21") not in ("oai21", "ao22"):
+                raise RequestError(f"merge {entry.get('name')}: form '{entry['form']}' is neither oai21 nor ao22")
+            if set(entry) - {"form"} != {"name", "pin", "set", "set_n"} or not isinstance(entry["name"], str) \
                     or not isinstance(entry["pin"], str) \
                     or not all(isinstance(entry[key], list) and len(entry[key]) == 2
                                and all(isinstance(value, str) for value in entry[key]) for key in ("set", "set_n")):
@@ -136,7 +151,8 @@ def check(request, folder):
         elif set(entry) != {"name", "pin", "set_n"} or not all(isinstance(value, str) for value in entry.values()):
             raise RequestError(f"merge entry {entry} needs exactly a name, a pin INSTANCE/PIN and a net set_n")
         name = entry["name"]
-        expanded = {f"{name}_ao22"} if pair else {f"{name}_nand", f"{name}_inv"}
+        expanded = {f"{name}_ao22"} if pair and entry.get("form") == "ao22" else \
+            {f"{name}_oai21", f"{name}_inv"} if pair else {f"{name}_nand", f"{name}_inv"}
         if not re.fullmatch(r"[a-z][a-z0-9_]*", name) or name in names or expanded & names:
             raise RequestError(f"merge name '{name}' is missing, not a whole lower-case word or repeated")
         names |= {name} | expanded
@@ -166,6 +182,9 @@ def check(request, folder):
             if not isinstance(entry[key], str) or not entry[key].startswith("new:") or not REFERENCE.match(entry[key]):
                 raise RequestError(f"split {name}: {key} '{entry[key]}' must be a new net of the request")
             loads.setdefault(entry[key], []).append(f"split {name}")
+    for together, nears in groups.items():
+        if not any(nears):
+            raise RequestError(f"no cell put together as {together} names a near pin")
     for reference, users in loads.items():
         if reference.startswith("new:") and reference not in drivers:
             raise RequestError(f"net {reference} is read by {users} and driven by no cell")
@@ -235,39 +254,56 @@ def choose_merges(request, slack=None):
 
 
 def expand_merges(request, chosen):
-    """Put two cells and a reconnect in place of each merge, ahead of the
-    request's own cells so that they are mapped first: at the register pin,
-    the NAND2 of the inverted base data and set_n; behind it, the base net
-    ANDed with set_n by a NAND2 and an INV"""
+    """Put the cells and a reconnect of each merge in place of it, ahead of
+    the request's own cells so that they are mapped first, each near its
+    merge point"""
     cells = []
     reconnects = []
     for entry in request.get("merge", []):
-        name, pin, set_n = entry["name"], chosen[entry["name"]], entry["set_n"]
-        if "set" in entry:
-            # One AO22: at the pin the data ORed with the AND of the set
-            # terms, behind it the base net ANDed with the OR of their
-            # complements
-            if pin == entry["pin"]:
-                pins = {"A1": f"pin:{pin}", "A2": "tie:1", "B1": entry["set"][0], "B2": entry["set"][1]}
-            else:
-                pins = {"A1": f"pin:{pin}", "A2": set_n[0], "B1": f"pin:{pin}", "B2": set_n[1]}
-            cells.append({"name": f"{name}_ao22", "kind": "AO22", "pins": {**pins, "Y": f"new:{name}_out"}})
-            reconnects.append({"pin": pin, "net": f"new:{name}_out"})
-            continue
-        if pin == entry["pin"]:
-            cells.append({"name": f"{name}_inv", "kind": "INV",
-                          "pins": {"A": f"pin:{pin}", "Y": f"new:{name}_base_n"}})
-            cells.append({"name": f"{name}_nand", "kind": "NAND2",
-                          "pins": {"A": f"new:{name}_base_n", "B": set_n, "Y": f"new:{name}_out"}})
-        else:
-            cells.append({"name": f"{name}_nand", "kind": "NAND2",
-                          "pins": {"A": f"pin:{pin}", "B": set_n, "Y": f"new:{name}_and_n"}})
-            cells.append({"name": f"{name}_inv", "kind": "INV",
-                          "pins": {"A": f"new:{name}_and_n", "Y": f"new:{name}_out"}})
+        name, pin = entry["name"], chosen[entry["name"]]
+        for cell in merge_cells(entry, pin):
+            cells.append({**cell, "near": pin})
         reconnects.append({"pin": pin, "net": f"new:{name}_out"})
     request["cell"] = cells + request["cell"]
     request["reconnect"] = request.get("reconnect", []) + reconnects
     request["merge"] = []
+
+
+def merge_cells(entry, pin):
+    """Cells of one merge at its chosen point, ending on the net NAME_out"""
+    name, set_n = entry["name"], entry["set_n"]
+    at_pin = pin == entry["pin"]
+
+    # One set term: at the pin the NAND2 of the inverted data and set_n,
+    # behind it the base net ANDed with set_n by a NAND2 and an INV
+    if "set" not in entry:
+        if at_pin:
+            return [{"name": f"{name}_inv", "kind": "INV", "pins": {"A": f"pin:{pin}", "Y": f"new:{name}_base_n"}},
+                    {"name": f"{name}_nand", "kind": "NAND2",
+                     "pins": {"A": f"new:{name}_base_n", "B": set_n, "Y": f"new:{name}_out"}}]
+        return [{"name": f"{name}_nand", "kind": "NAND2",
+                 "pins": {"A": f"pin:{pin}", "B": set_n, "Y": f"new:{name}_and_n"}},
+                {"name": f"{name}_inv", "kind": "INV", "pins": {"A": f"new:{name}_and_n", "Y": f"new:{name}_out"}}]
+
+    # Two set terms in one AO22: at the pin the data ORed with their AND,
+    # behind it the base net ANDed with the OR of their complements
+    if entry.get("form", "oai21") == "ao22":
+        if at_pin:
+            pins = {"A1": f"pin:{pin}", "A2": "tie:1", "B1": entry["set"][0], "B2": entry["set"][1]}
+        else:
+            pins = {"A1": f"pin:{pin}", "A2": set_n[0], "B1": f"pin:{pin}", "B2": set_n[1]}
+        return [{"name": f"{name}_ao22", "kind": "AO22", "pins": {**pins, "Y": f"new:{name}_out"}}]
+
+    # Two set terms in an OAI21 and an INV: behind the pin the base net
+    # ANDed with the OR of the complements, at the pin the inverted data
+    # NANDed with that OR
+    if at_pin:
+        return [{"name": f"{name}_inv", "kind": "INV", "pins": {"A": f"pin:{pin}", "Y": f"new:{name}_base_n"}},
+                {"name": f"{name}_oai21", "kind": "OAI21",
+                 "pins": {"A1": set_n[0], "A2": set_n[1], "B": f"new:{name}_base_n", "Y": f"new:{name}_out"}}]
+    return [{"name": f"{name}_oai21", "kind": "OAI21",
+             "pins": {"A1": set_n[0], "A2": set_n[1], "B": f"pin:{pin}", "Y": f"new:{name}_and_n"}},
+            {"name": f"{name}_inv", "kind": "INV", "pins": {"A": f"new:{name}_and_n", "Y": f"new:{name}_out"}}]
 
 
 def prune(request):
@@ -401,8 +437,11 @@ def write_tcl(request, stream, found=None, base=None, chosen=None):
         master, inputs, outputs = KINDS[kind]
         pins = " ".join(f"{pin} {tcl_quote(cell['pins'][pin])}" for pin in inputs + outputs)
         suffixes = " ".join(SPARE_SUFFIXES[kind])
+        near = tcl_quote(cell.get("near", ""))
+        together = tcl_quote(cell.get("together", ""))
         stream.write(f"lappend eco::cells [dict create name {cell['name']} kind {kind} master {master} "
-                     f"suffixes {{{suffixes}}} outputs {{{' '.join(outputs)}}} pins {{{pins}}}]\n")
+                     f"suffixes {{{suffixes}}} outputs {{{' '.join(outputs)}}} pins {{{pins}}} near {near} "
+                     f"together {together}]\n")
     stream.write("set eco::reconnects {}\n")
     for entry in request.get("reconnect", []):
         stream.write(f"lappend eco::reconnects [list {tcl_quote(entry['pin'])} {tcl_quote(entry['net'])}]\n")

@@ -171,6 +171,86 @@ set_n = "new:flag_n"
         self.assertEqual(result.returncode, 1)
         self.assertIn("differ", result.stderr)
 
+    # A request that ORs the AND of the flag and a second term in, as a pair
+    PAIR = REQUEST.replace('[[reconnect]]\npin = "u_feed.port_start$_DFF_P_/D"\nnet = "new:flag_n"\n',
+                           '[[cell]]\nname = "flag_true"\nkind = "INV"\n[cell.pins]\nA = "new:flag_n"\n'
+                           'Y = "new:flag"\n\n[[merge]]\nname = "start_merge"\npin = "u_feed.port_start$_DFF_P_/D"\n'
+                           'set = ["new:flag", "new:flag_next"]\nset_n = ["new:flag_n", "new:flag_next"]\n')
+
+    def test_pair_merge_behind_the_pin_is_an_oai21_and_an_inv(self):
+        func = self.slack_list("func.txt", ["start_merge u_feed.port_start$_DFF_P_/D 40.0", "start_merge _100_/A 90.0"])
+        tcl = os.path.join(self.root, "request.tcl")
+        result = self.read(self.PAIR, "--tcl", tcl, "--merge-slack", func)
+        self.assertEqual(result.returncode, 0, result.stderr)
+        with open(tcl) as handle:
+            text = handle.read()
+        self.assertIn("A1 {new:flag_n} A2 {new:flag_next} B {pin:_100_/A} Y {new:start_merge_and_n}", text)
+        self.assertIn("name start_merge_inv kind INV", text)
+        self.assertIn("cell flag_true left out", result.stderr)
+
+    def test_pair_merge_at_the_pin_inverts_the_data(self):
+        tcl = os.path.join(self.root, "request.tcl")
+        result = self.read(self.PAIR, "--tcl", tcl, "--merge-at-pin")
+        self.assertEqual(result.returncode, 0, result.stderr)
+        with open(tcl) as handle:
+            text = handle.read()
+        self.assertIn("A {pin:u_feed.port_start$_DFF_P_/D} Y {new:start_merge_base_n}", text)
+        self.assertIn("A1 {new:flag_n} A2 {new:flag_next} B {new:start_merge_base_n} Y {new:start_merge_out}", text)
+
+    def test_ao22_pair_merge_is_one_cell(self):
+        func = self.slack_list("func.txt", ["start_merge u_feed.port_start$_DFF_P_/D 40.0", "start_merge _100_/A 90.0"])
+        tcl = os.path.join(self.root, "request.tcl")
+        text = self.PAIR.replace('set = ["new:flag"', 'form = "ao22"\nset = ["new:flag"')
+        result = self.read(text, "--tcl", tcl, "--merge-slack", func)
+        self.assertEqual(result.returncode, 0, result.stderr)
+        with open(tcl) as handle:
+            written = handle.read()
+        self.assertIn("A1 {pin:_100_/A} A2 {new:flag_n} B1 {pin:_100_/A} B2 {new:flag_next} Y {new:start_merge_out}",
+                      written)
+        result = self.read(text, "--tcl", tcl, "--merge-at-pin")
+        self.assertEqual(result.returncode, 0, result.stderr)
+        with open(tcl) as handle:
+            written = handle.read()
+        self.assertIn("A1 {pin:u_feed.port_start$_DFF_P_/D} A2 {tie:1} B1 {new:flag} B2 {new:flag_next}", written)
+
+    def test_pair_merge_with_one_term_fails(self):
+        result = self.read(self.PAIR.replace('set = ["new:flag", "new:flag_next"]', 'set = ["new:flag"]'))
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("as two nets each", result.stderr)
+
+    def test_unknown_merge_form_fails(self):
+        result = self.read(self.PAIR.replace('set = ["new:flag"', 'form = "nor2"\nset = ["new:flag"'))
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("neither oai21 nor ao22", result.stderr)
+
+    def test_near_pin_is_written_for_the_mapper(self):
+        tcl = os.path.join(self.root, "request.tcl")
+        text = REQUEST.replace('name = "flag"\n', 'name = "flag"\nnear = "u_feed.port_valid$_SDFF_PP0_/QN"\n')
+        result = self.read(text, "--tcl", tcl)
+        self.assertEqual(result.returncode, 0, result.stderr)
+        with open(tcl) as handle:
+            self.assertIn("near {u_feed.port_valid$_SDFF_PP0_/QN}", handle.read())
+
+    def test_near_that_is_no_pin_fails(self):
+        result = self.read(REQUEST.replace('name = "flag"\n', 'name = "flag"\nnear = "somewhere"\n'))
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("is not a base pin", result.stderr)
+
+    def test_together_is_written_for_the_mapper(self):
+        tcl = os.path.join(self.root, "request.tcl")
+        text = REQUEST.replace('name = "flag"\n', 'name = "flag"\nnear = "u_feed.port_valid$_SDFF_PP0_/QN"\n'
+                               'together = "engine"\n').replace('name = "merge"\n', 'name = "merge"\ntogether = "engine"\n')
+        result = self.read(text, "--tcl", tcl)
+        self.assertEqual(result.returncode, 0, result.stderr)
+        with open(tcl) as handle:
+            self.assertEqual(handle.read().count("together {engine}"), 2)
+
+    def test_together_without_a_near_pin_fails(self):
+        text = REQUEST.replace('name = "flag"\n', 'name = "flag"\ntogether = "engine"\n')
+        result = self.read(text)
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("names a near pin", result.stderr)
+
     def test_merged_pin_also_reconnected_fails(self):
         text = self.MERGE + '''
 [[reconnect]]

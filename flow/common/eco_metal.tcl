@@ -153,6 +153,8 @@ foreach inst [$block getInsts] {
 # nearest its new aim, so that cells wired to each other come together. A
 # base place counts three times a neighbour, because a tap on a base net
 # loads a path that was timed without it, and a long tap slows that path.
+# A cell that names a base pin as near aims at that pin alone, so that the
+# cells of a short path stay together where the request puts them.
 proc eco::mean {points} {
     set sum_x 0
     set sum_y 0
@@ -162,11 +164,83 @@ proc eco::mean {points} {
     }
     return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
 }
-set mapping [dict create]
+# Cells that the request puts together go into one spare group, the free
+# group nearest the place that the first of them with a near pin names,
+# before any other cell is mapped
+set fixed [dict create]
+set fixed_spares [dict create]
+set distances [dict create]
+set members [dict create]
+foreach cell $eco::cells {
+    if {[dict exists $cell together] && [dict get $cell together] ne ""} {
+        dict lappend members [dict get $cell together] $cell
+    }
+}
+dict for {label cells_of} $members {
+    set near ""
+    foreach cell $cells_of {
+        if {$near eq ""} { set near [dict get $cell near] }
+    }
+    if {$near eq ""} {
+        utl::error FLW 979 "No cell put together as $label names a near pin."
+    }
+    lassign [eco::place_of [eco::iterm $near]] aim_x aim_y
+    set best_group ""
+    set best_distance -1
+    set groups [dict create]
+    dict for {spare_name inst} $free {
+        regexp {^(spare_\d+)_} $spare_name -> group
+        dict lappend groups $group $spare_name
+    }
+    dict for {group spares} $groups {
+        set chosen [dict create]
+        set complete 1
+        foreach cell $cells_of {
+            set found ""
+            foreach spare_name [lsort $spares] {
+                if {[dict exists $fixed_spares $spare_name] || $spare_name in [dict values $chosen]} continue
+                set inst [dict get $free $spare_name]
+                regexp {^spare_\d+_(\w+)$} $spare_name -> suffix
+                if {$suffix in [dict get $cell suffixes] && [[$inst getMaster] getName] eq [dict get $cell master]} {
+                    set found $spare_name
+                    break
+                }
+            }
+            if {$found eq ""} {
+                set complete 0
+                break
+            }
+            dict set chosen [dict get $cell name] $found
+        }
+        if {!$complete} continue
+        lassign [[dict get $free [lindex [dict values $chosen] 0]] getLocation] x y
+        set distance [expr {abs($x - $aim_x) + abs($y - $aim_y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+            set best_group $chosen
+            set best_distance $distance
+        }
+    }
+    if {$best_group eq ""} {
+        utl::error FLW 980 "No spare group has free spares for every cell put together as $label."
+    }
+    dict for {name spare_name} $best_group {
+        dict set fixed $name [dict get $free $spare_name]
+        dict set fixed_spares $spare_name 1
+        dict set distances $name $best_distance
+    }
+    puts [format "meco: together %s in %s, %.1f um from its aim" $label \
+        [lindex [split [lindex [dict values $best_group] 0] _] 1] [$block dbuToMicrons [expr {int($best_distance)}]]]
+}
+
+set mapping $fixed
 for {set pass 0} {$pass < 6} {incr pass} {
     set aims [dict create]
     foreach cell $eco::cells {
         set name [dict get $cell name]
+        if {[dict exists $cell near] && [dict get $cell near] ne ""} {
+            dict set aims $name [eco::place_of [eco::iterm [dict get $cell near]]]
+            continue
+        }
         set base [dict get $anchors $name]
         set points [concat $base $base $base]
         foreach other [dict get $neighbours $name] {
@@ -191,10 +265,11 @@ for {set pass 0} {$pass < 6} {incr pass} {
         dict set aims $name [eco::mean $points]
     }
     set previous $mapping
-    set mapping [dict create]
-    set taken [dict create]
+    set mapping $fixed
+    set taken $fixed_spares
     foreach cell $eco::cells {
         set name [dict get $cell name]
+        if {[dict exists $fixed $name]} continue
         lassign [dict get $aims $name] aim_x aim_y
         set best ""
         set best_distance -1
@@ -239,6 +314,12 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
     set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
         $::env(ROUTING_LAYER_ADJUSTMENT)
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+# Layers of the rerouted signal nets, where the run names them
+if {[env_var_exists_and_non_empty ECO_SIGNAL_LAYERS]} {
+    set_routing_layers -signal $::env(ECO_SIGNAL_LAYERS)
+    puts "meco: rerouted signal nets on $::env(ECO_SIGNAL_LAYERS)"
 }
 global_route -start_incremental
 
