@@ -279,7 +279,7 @@ read as zero.
      - ``WINDOW_COUNT``
      - read
      - the input number ``q`` that the next ``in_start`` will take
-   * - 0x046
+   * - 0x047
      - ``ENGINE_ENABLE``
      - read, write
      - bit ``n`` enables engine ``n`` (tile ``u_tile_n``) for dispatch, bits

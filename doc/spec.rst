@@ -179,6 +179,13 @@ starts the load only when no window that a tile still reads uses the spare
 bank. A window uses its bank from dispatch until 8 cycles after its last beat
 has been sent to the tile.
 
+The register file decodes the ``ENGINE_ENABLE`` address in the cycle before
+the access, because the bridge holds the address stable from before the
+request crosses into ``clk``, and a write lands in ``ENGINE_ENABLE`` in the
+cycle after its access. Both keep the new register off the access decode's
+paths. The register's bits go straight to the feed scheduler, which ANDs
+each engine's ready term with its bit.
+
 Register bridge
 ~~~~~~~~~~~~~~~
 
@@ -470,6 +477,16 @@ The two requests below are rehearsals of that flow, one at each level. They
 are not changes of the block: the released RTL, the testbench and this
 specification stay as they are, and the changed RTL is kept with each request
 (``eco/NAME/``).
+
+Release 1.4's change, ``ENGINE_ENABLE`` and ``STATUS.OVERFLOW``, was first
+written as the request ``engine_mask`` on release 1.3's routed top. Its
+proof passed, but it did not meet setup in either grade: the mask must enter
+the dispatch logic's ready terms, whose paths keep 66 to 97 ps of slack in
+the product, and the nearest spare group lies 16 um from that logic, so one
+spare gate there costs about 90 ps and the groups of the other engines lie
+35 to 76 um away (run ``r27_engine_mask_metal_only``). Release 1.4 is
+therefore an all-layer build of the changed RTL in both grades, and its RTL
+is the released RTL.
 
 .. list-table::
    :header-rows: 1

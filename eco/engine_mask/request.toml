@@ -1,4 +1,4 @@
-# ENGINE_ENABLE at 0x046 and STATUS bit 5 OVERFLOW, release 1.4
+# ENGINE_ENABLE at 0x047 and STATUS bit 5 OVERFLOW, release 1.4
 level = "mlse_top"
 rtl = ["rtl/top/mlse_register_file.sv", "rtl/top/mlse_feed_scheduler.sv", "rtl/top/mlse_top.sv"]
 tb = ["tb/mlse_top_tb.sv", "tb/mlse_top_tb_runs.svh"]
@@ -768,7 +768,7 @@ B = "new:enable_next_n_7"
 Y = "new:enable_next_7"
 
 # ENGINE_ENABLE address, decoded a cycle ahead of the access: the control
-# page with low nibble 6
+# page with low nibble 7
 [[cell]]
 name = "low_ones"
 kind = "NOR2"
@@ -776,14 +776,6 @@ kind = "NOR2"
 A = "pin:u_bridge.held_addr[2]$_DFFE_PP_/QN"
 B = "pin:u_bridge.held_addr[1]$_DFFE_PP_/QN"
 Y = "new:low_ones"
-
-[[cell]]
-name = "low_zeros_n"
-kind = "NAND2"
-[cell.pins]
-A = "pin:u_bridge.held_addr[3]$_DFFE_PP_/QN"
-B = "pin:u_bridge.held_addr[0]$_DFFE_PP_/QN"
-Y = "new:low_zeros_n"
 
 [[cell]]
 name = "address_part_n"
@@ -795,12 +787,23 @@ Y = "new:address_part_n"
 
 # NOR2 on an AOI21 with A2 tied high
 [[cell]]
-name = "addressed_next"
+name = "address_ones"
 kind = "AOI21"
 [cell.pins]
 A1 = "new:address_part_n"
 A2 = "tie:1"
-B = "new:low_zeros_n"
+B = "pin:u_bridge.held_addr[0]$_DFFE_PP_/QN"
+Y = "new:address_ones"
+
+# AND2 of bit 3 clear, as an AO22 with its second pair tied low
+[[cell]]
+name = "addressed_next"
+kind = "AO22"
+[cell.pins]
+A1 = "new:address_ones"
+A2 = "pin:u_bridge.held_addr[3]$_DFFE_PP_/QN"
+B1 = "tie:0"
+B2 = "tie:0"
 Y = "new:addressed_next"
 
 [[cell]]

@@ -26,6 +26,7 @@ module mlse_feed_scheduler (
 
   input  logic [7:0]            channel_pop,
   input  logic [7:0]            channel_busy,
+  input  logic [7:0]            engine_enable,
 
   output logic [3:0]            ram_ce,
   output logic [3:0]            ram_we,
@@ -80,11 +81,12 @@ module mlse_feed_scheduler (
   read_tag_t [3:0] tag_ram;
   read_tag_t [3:0] tag_return;
 
-  // Dispatch to the lowest tile whose buffer holds the last word of its window
+  // Dispatch to the lowest enabled tile whose buffer holds the last word of
+  // its window. A tile disabled while it reads a window still reads it out.
   logic [7:0] ready;
   logic [7:0] ready_lowest;
 
-  assign ready = ~read_active;
+  assign ready = ~read_active & engine_enable;
   assign ready_lowest = ready & (~ready + 8'd1);
   assign dispatch = head_valid & ~reorder_busy[dispatch_count] & (ready != 8'd0);
   assign dispatch_tile = dispatch ? ready_lowest : 8'd0;

@@ -20,6 +20,7 @@ module mlse_register_file (
   input  logic [31:0]       swap_window,
 
   output logic              commit,
+  output logic [7:0]        engine_enable,
   output logic [15:0][19:0] shadow_field,
   output logic [19:0]       shadow_tap0,
   output logic [19:0]       shadow_tap1
@@ -31,6 +32,7 @@ module mlse_register_file (
   localparam logic [11:0] ADDR_DISCARD_COUNT = 12'h043;
   localparam logic [11:0] ADDR_REFUSAL_COUNT = 12'h044;
   localparam logic [11:0] ADDR_WINDOW_COUNT = 12'h045;
+  localparam logic [11:0] ADDR_ENGINE_ENABLE = 12'h047;
 
   logic [17:0][19:0] shadow;
   logic [17:0][19:0] active;
@@ -40,6 +42,7 @@ module mlse_register_file (
   logic        discarded;
   logic        dropped;
   logic        swap_valid;
+  logic        overflowed;
   logic [31:0] swap_window_q;
   logic [15:0] discard_count;
   logic [15:0] refusal_count;
@@ -49,6 +52,7 @@ module mlse_register_file (
   logic        active_hit;
   logic        commit_hit;
   logic        refuse;
+  logic        overflow_event;
   logic [16:0] discard_sum;
 
   // Decode the access
@@ -58,6 +62,10 @@ module mlse_register_file (
   assign commit_hit = (access_addr == ADDR_COMMIT);
   assign refuse = write & pending & (shadow_hit | commit_hit);
   assign commit = write & ~pending & commit_hit;
+
+  // A discard that drops beats in the same cycle is a ring overflow, because
+  // a restart drops none
+  assign overflow_event = drop_event & (discard_events != 2'd0);
 
   // Shadow set, one clock gate per register
   for (genvar i = 0; i < 18; i++) begin : g_shadow
@@ -112,6 +120,7 @@ module mlse_register_file (
       discarded <= 1'b0;
       dropped <= 1'b0;
       swap_valid <= 1'b0;
+      overflowed <= 1'b0;
       swap_window_q <= '0;
     end else begin
       if (commit) begin
@@ -136,6 +145,11 @@ module mlse_register_file (
       end else if (write && access_addr == ADDR_STATUS && access_wdata[3]) begin
         dropped <= 1'b0;
       end
+      if (overflow_event) begin
+        overflowed <= 1'b1;
+      end else if (write && access_addr == ADDR_STATUS && access_wdata[5]) begin
+        overflowed <= 1'b0;
+      end
 
       // A commit in the same cycle as the record leaves SWAP_VALID clear
       if (commit) begin
@@ -146,6 +160,25 @@ module mlse_register_file (
       if (swap_record) begin
         swap_window_q <= swap_window;
       end
+    end
+  end
+
+  // Engine enables, all set after reset. The bridge holds the address from
+  // before the access, so its decode is registered a cycle ahead, and a
+  // write lands in the cycle after the access.
+  logic enable_addressed;
+  logic enable_write;
+
+  always_ff @(posedge clk) begin
+    enable_addressed <= (access_addr == ADDR_ENGINE_ENABLE);
+    enable_write <= write & enable_addressed;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engine_enable <= 8'hFF;
+    end else if (enable_write) begin
+      engine_enable <= access_wdata[7:0];
     end
   end
 
@@ -195,13 +228,16 @@ module mlse_register_file (
       access_rdata = {6'd0, active_read[19:10], 6'd0, active_read[9:0]};
     end else begin
       case (access_addr)
-        ADDR_STATUS: access_rdata = {27'd0, swap_valid, dropped, discarded, refused, pending};
+        ADDR_STATUS: access_rdata = {26'd0, overflowed, swap_valid, dropped, discarded, refused, pending};
         ADDR_SWAP_WINDOW: access_rdata = swap_window_q;
         ADDR_DISCARD_COUNT: access_rdata = {16'd0, discard_count};
         ADDR_REFUSAL_COUNT: access_rdata = {16'd0, refusal_count};
         ADDR_WINDOW_COUNT: access_rdata = window_count;
         default: access_rdata = '0;
       endcase
+    end
+    if (enable_addressed) begin
+      access_rdata[7:0] = access_rdata[7:0] | engine_enable;
     end
   end
 

@@ -64,6 +64,7 @@ module mlse_top (
   logic [3:0]           slot_sent_index;
   logic [7:0]           channel_pop;
   logic [7:0]           channel_busy;
+  logic [7:0]           engine_enable;
   logic [7:0][1:0]      channel_bank_in_use;
   logic [3:0]           input_ce;
   logic [3:0]           input_we;
@@ -191,6 +192,7 @@ module mlse_top (
     .slot_sent_index (slot_sent_index),
     .channel_pop     (channel_pop),
     .channel_busy    (channel_busy),
+    .engine_enable   (engine_enable),
     .ram_ce          (input_ce),
     .ram_we          (input_we),
     .ram_addr        (input_addr),
@@ -270,6 +272,7 @@ module mlse_top (
     .swap_record    (dispatch & (load_done | swap_owed)),
     .swap_window    (dispatch_window),
     .commit         (commit),
+    .engine_enable  (engine_enable),
     .shadow_field   (shadow_field),
     .shadow_tap0    (shadow_tap0),
     .shadow_tap1    (shadow_tap1)

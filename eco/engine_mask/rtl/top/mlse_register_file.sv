@@ -32,7 +32,7 @@ module mlse_register_file (
   localparam logic [11:0] ADDR_DISCARD_COUNT = 12'h043;
   localparam logic [11:0] ADDR_REFUSAL_COUNT = 12'h044;
   localparam logic [11:0] ADDR_WINDOW_COUNT = 12'h045;
-  localparam logic [11:0] ADDR_ENGINE_ENABLE = 12'h046;
+  localparam logic [11:0] ADDR_ENGINE_ENABLE = 12'h047;
 
   logic [17:0][19:0] shadow;
   logic [17:0][19:0] active;
