@@ -626,6 +626,20 @@ meco_record:
 	  print "[meco] setup and hold not negative in either mode" }' $(MECO_DIR)/record.txt
 
 # Directed test of the request on its RTL and on the ECO'd netlist
+# Worst setup slack through the pins named in PINS, on the ECO'd layout in
+# the functional mode, or on the routed base with THROUGH_BASE=1
+THROUGH_BASE ?=
+THROUGH_LAYOUT = $(if $(filter 1,$(THROUGH_BASE)),$(REAL)/final,$(MECO_RESULTS)/6_final)
+meco_through:
+	@[ -n "$(PINS)" ] || { echo "[meco] PINS must name the pins to time through"; exit 1; }
+	@[ -f $(THROUGH_LAYOUT).odb ] || { echo "[meco] no layout $(THROUGH_LAYOUT).odb; run meco_layout first"; exit 1; }
+	@mkdir -p $(MECO_LOGS) $(MECO_DIR)
+	@THROUGH_DB=$(THROUGH_LAYOUT).odb THROUGH_SPEF=$(THROUGH_LAYOUT).spef \
+	  THROUGH_SDC=$(abspath constraints/$(LEVEL).sdc) THROUGH_PINS="$(PINS)" \
+	  $(MECO_ORFS) run RUN_SCRIPT=$(FLOW_COMMON)/through_slack.tcl RUN_LOG_NAME_STEM=meco_through \
+	  > $(MECO_LOGS)/meco_through.make.log 2>&1 || { tail -20 $(MECO_LOGS)/meco_through.make.log; exit 1; }; \
+	grep "^through:" $(MECO_LOGS)/meco_through.log | tee $(MECO_DIR)/through$(if $(filter 1,$(THROUGH_BASE)),_base).txt
+
 meco_sim: meco_request
 	@[ -f $(MECO_DIR)/final.v ] || { echo "[meco] no ECO'd netlist $(MECO_DIR)/final.v; run meco_layout first"; exit 1; }
 	@$(MAKE) --no-print-directory -f tools/eco.mk ECO=$(ECO) ECO_NETLIST=$(MECO_DIR)/final.v \
