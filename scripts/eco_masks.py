@@ -157,28 +157,35 @@ def equalize_layers(layouts):
             layout.layer(info)
 
 
-def instance_shapes(layout, arrays, cache):
-    """Shapes of the given instances by layer, with their geometry"""
+def instance_counts(layout, arrays, cache):
+    """Shapes of the given instances by layer"""
     counts = Counter()
-    geometry = defaultdict(db.Region)
     for child, placements in arrays:
         if child not in cache:
-            cache[child] = {}
+            cache[child] = Counter()
             for index in layout.layer_indexes():
                 shapes = layout.begin_shapes(child, index)
-                count = 0
                 while not shapes.at_end():
-                    count += 1
-                    shapes.next()
-                if count:
                     info = layout.get_info(index)
-                    region = db.Region(layout.begin_shapes(child, index))
-                    cache[child][(info.layer, info.datatype)] = (count, region)
-        for key, (count, region) in cache[child].items():
+                    cache[child][(info.layer, info.datatype)] += 1
+                    shapes.next()
+        for key, count in cache[child].items():
             counts[key] += count * len(placements)
+    return counts
+
+
+def instance_geometry(layout, arrays, key):
+    """Shapes of the given instances on one layer, placed in the top"""
+    geometry = db.Region()
+    index = layout.layer(*key)
+    shapes = {}
+    for child, placements in arrays:
+        if child not in shapes:
+            shapes[child] = db.Region(layout.begin_shapes(child, index))
+        if not shapes[child].is_empty():
             for trans in placements:
-                geometry[key].insert(region.transformed(trans))
-    return counts, geometry
+                geometry.insert(shapes[child].transformed(trans))
+    return geometry
 
 
 def search_area(region):
@@ -239,34 +246,41 @@ def main():
 
     # Count the top's own shapes and the shapes of its changed instances
     added, removed = Counter(), Counter()
-    candidates = defaultdict(db.Region)
     for (cell, key), counts in changes.shapes.items():
         if cell == top:
             removed[key] += counts[0]
             added[key] += counts[1]
-    for key, (base_part, eco_part) in changes.geometry.items():
-        candidates[key].insert(base_part)
-        candidates[key].insert(eco_part)
     say(f"{top}: {len(changes.instances[0])} base and {len(changes.instances[1])} eco instances without a partner")
-    for side, counter in ((0, removed), (1, added)):
-        counts, geometry = instance_shapes(layouts[side], changes.instances[side], {})
-        counter.update(counts)
-        for key, region in geometry.items():
-            candidates[key].insert(region)
+    removed.update(instance_counts(layouts[0], changes.instances[0], {}))
+    added.update(instance_counts(layouts[1], changes.instances[1], {}))
 
     # Sort the changed layers into masks, pins and labels, and the rest
-    rows = {}
+    masks_changed = []
     not_masks = []
     for key in sorted(set(added) | set(removed)):
         kind, label = kind_of(key, names)
-        area = changed_area(layouts, top, key, candidates[key])
         if kind == "mask":
-            rows[label] = (added[key], removed[key], area)
+            masks_changed.append((label, key))
         elif kind == "not_mask":
             not_masks.append((label, added[key], removed[key]))
         else:
             failures.append(f"layer {label} changed ({added[key]} shapes added, {removed[key]} removed), "
                             "which is no metal or via mask from M1 up")
+
+    # Measure how far each drawn mask changed, unless the run fails anyway,
+    # because a layout far from the base takes long to measure
+    rows = {}
+    for label, key in masks_changed:
+        area = None
+        if not failures:
+            candidates = db.Region()
+            for side in (0, 1):
+                candidates.insert(changes.geometry[key][side])
+                candidates.insert(instance_geometry(layouts[side], changes.instances[side], key))
+            area = changed_area(layouts, top, key, candidates)
+        rows[label] = (added[key], removed[key], area)
+    if failures:
+        say("the area that each mask changes by is left out, since the comparison fails")
 
     # Print the table
     masks = sorted({name for name, purpose in names.values() if purpose == "drawing"
@@ -274,12 +288,12 @@ def main():
     say("mask  added  removed  changed  area_um2")
     for mask in masks:
         count_added, count_removed, area = rows.get(mask, (0, 0, 0.0))
-        say(f"{mask:<5} {count_added:>6} {count_removed:>8} {count_added + count_removed:>8} {area:>9.4f}")
+        shown = "" if area is None else f"{area:.4f}"
+        say(f"{mask:<5} {count_added:>6} {count_removed:>8} {count_added + count_removed:>8} {shown:>9}")
     for label, count_added, count_removed in not_masks:
         say(f"not a mask: {label}, {count_added} added, {count_removed} removed")
-    redrawn = [mask for mask in masks if rows.get(mask, (0, 0, 0.0))[2] > 0]
-    touched = [mask for mask in masks if sum(rows.get(mask, (0, 0))[:2])]
-    unchanged = [mask for mask in touched if mask not in redrawn]
+    redrawn = [mask for mask in masks if mask in rows and (rows[mask][2] is None or rows[mask][2] > 0)]
+    unchanged = [mask for mask in masks if mask in rows and rows[mask][2] == 0]
     if unchanged:
         say(f"shapes changed but the drawn mask is the same on {' '.join(unchanged)}")
 
