@@ -14,9 +14,10 @@ ifneq ($(ECO),)
   HANDOFF_BUILD := $(BUILD)/eco/$(ECO)
   HANDOFF_ORIGIN := written by the metal-only ECO $(ECO) on the base in $(BUILD)
   SIGNOFF_OUT := build/signoff/eco_$(ECO)$(GRADE_SUFFIX)
-  HANDOFF_ECO_FILES := designs/eco_$(ECO)$(GRADE_SUFFIX).json $(addprefix eco/$(ECO)/,$(shell python3 -c \
-    'import sys, tomllib; request = tomllib.load(open(sys.argv[1], "rb")); print(" ".join(request["rtl"] + request.get("tb", [])))' \
-    eco/$(ECO)/request.toml))
+  HANDOFF_ECO_DESIGN := designs/eco_$(ECO)$(GRADE_SUFFIX).json
+  HANDOFF_ECO_FILES := $(HANDOFF_ECO_DESIGN) $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+    print(" ".join(path for path in design["files"] + design["bench"]["files"] if path.startswith("eco/")))' \
+    $(HANDOFF_ECO_DESIGN))
 else
   HANDOFF_BUILD := $(BUILD)
   HANDOFF_ORIGIN := as built by make
