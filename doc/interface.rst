@@ -173,8 +173,8 @@ nothing more.
 The ring holds 32 windows: window ``q`` is stored in bank ``q mod 4`` at slot
 ``(q / 4) mod 8``, so window ``q`` overflows when window ``q - 32`` has not yet
 been read out to its engine. At the sustained rate of one window per 64
-cycles nothing overflows. The eight engines together take one window per 64
-cycles, so a long burst of back-to-back windows at the full beat rate fills
+cycles with every engine enabled nothing overflows. The eight engines
+together take one window per 64 cycles, so a long burst of back-to-back windows at the full beat rate fills
 the ring, and the windows that find their slot taken are discarded. A burst
 of at most 32 windows into an empty ring never overflows.
 
@@ -283,7 +283,7 @@ read as zero.
      - ``ENGINE_ENABLE``
      - read, write
      - bit ``n`` enables engine ``n`` (tile ``u_tile_n``) for dispatch, bits
-       7:0; reset value 0xFF (from release 1.4)
+       7:0; 0xFF after ``reg_rst_n``, kept by ``rst_n`` (from release 1.4)
 
 Writes to the read-only registers are acknowledged and have no effect. A
 write to the shadow set with bits set outside the two 10-bit fields stores
@@ -307,16 +307,20 @@ Engine enables
 
 ``ENGINE_ENABLE`` leaves engines out of dispatch, so that a block with a
 defective engine can still carry its quarter lane on the other seven. With
-every bit set, as after reset, the block works exactly as without the
-register. The scheduler gives the oldest complete window to the
+every bit set, as after ``reg_rst_n``, the block works exactly as without
+the register. The scheduler gives the oldest complete window to the
 lowest-numbered engine that is both ready and enabled. A write changes only
 which engines take later windows:
 
-* An engine disabled while it decodes a window finishes that window, and its
-  words are sent in window order with the others.
-* An engine enabled again takes windows from the next dispatch on.
+* An engine disabled while it decodes keeps the windows it was given, at
+  most the one it decodes and the one dispatched after its last word was
+  read, and decodes them. Their words are sent in window order with the
+  others.
+* An engine enabled again takes a window at the first dispatch at which it is
+  ready.
 * A dispatch in the core cycle in which the write takes effect goes by the
-  enables before the write.
+  enables before the write. The write has taken effect before ``reg_ack``
+  rises.
 * With every engine disabled, complete windows wait in the ring in order of
   ``q``, and a window whose ring slot still holds one of them is discarded as
   in a ring overflow (``DISCARD_COUNT``, ``STATUS.DISCARDED``,
@@ -327,13 +331,29 @@ which engines take later windows:
   the first window dispatched after the load, so with every engine disabled
   ``STATUS.SWAP_VALID`` stays clear until an enabled engine takes a window.
 
+``reg_rst_n`` sets every bit of ``ENGINE_ENABLE``, and ``rst_n`` leaves it
+alone, so a core reset keeps an engine left out. After power-up both resets
+enable every engine, and the first complete window can go to any of them.
+To keep an engine out of every window, write ``ENGINE_ENABLE`` while
+``rst_n`` is still low: the request is held until the core leaves reset and
+is then done in the first core cycles, at least 32 cycles before a window
+can be complete.
+
 Each enabled engine decides one window of 448 symbols in 512 cycles. With
 seven engines the block decides 7 x 448 / 512 = 6.125 symbols per cycle and
-takes one window every 73.2 cycles without overflow, against the one window
-every 75.9 cycles (product) or 84.4 cycles (1.25 GHz grade) that a quarter
+takes one window every 73.1 cycles without overflow, against the one window
+every 75.9 cycles (product) or 84.3 cycles (1.25 GHz grade) that a quarter
 lane brings. With fewer enabled engines than the input rate needs, the ring
-fills and windows are discarded for overflow. ``rst_n`` sets every bit of
-``ENGINE_ENABLE``, and ``reg_rst_n`` leaves it alone.
+fills and windows are discarded for overflow.
+
+A ring that has filled, because the input ran faster than the enabled
+engines or because every engine was disabled, goes on discarding after the
+cause is gone. Window ``q`` needs the slot of window ``q - 32``, which holds
+the waiting window at the same depth of the backlog, so discards go on until
+the engines have read out the backlog: about ``ceil(32 / n) x 512`` cycles
+with ``n`` engines enabled, 2,048 with eight. ``STATUS.OVERFLOW`` shows an
+input rate above what the enabled engines take only if it is set again after
+that time.
 
 Parameter swap
 --------------
@@ -372,7 +392,7 @@ Where requests meet
        bank
      - the refill read wins
    * - several engines ready when a window is complete
-     - the lowest-numbered engine takes it
+     - the lowest-numbered enabled engine takes it
    * - decision words of several engines in one cycle
      - each is held for at least 32 cycles and all are written; the order in
        which they are written is free and not visible
@@ -411,19 +431,19 @@ effect a few cycles after the port changes.
      - what it leaves alone
      - minimum length
    * - ``rst_n``
-     - every core register: input writer, window numbering, feed scheduler,
-       field model, register file, both parameter sets, status and counters,
-       engine enables (to 0xFF),
-       output collector and sender, and the eight tiles with their table
-       banks; the windows in flight are lost and no word of them is sent
-     - both halves of the register bridge; a request is held unserved until
-       the core leaves reset
+     - every core register but ``ENGINE_ENABLE``: input writer, window
+       numbering, feed scheduler, field model, register file, both parameter
+       sets, status and counters, output collector and sender, and the eight
+       tiles with their table banks; the windows in flight are lost and no
+       word of them is sent
+     - both halves of the register bridge and ``ENGINE_ENABLE``; a request is
+       held unserved until the core leaves reset
      - 16 ``clk`` cycles
    * - ``reg_rst_n``
-     - both halves of the register bridge; an access in progress is not
-       acknowledged
-     - every core register, including the parameter sets, counters, status
-       flags and engine enables
+     - both halves of the register bridge, and ``ENGINE_ENABLE`` (to 0xFF); an
+       access in progress is not acknowledged
+     - every other core register, including the parameter sets, counters and
+       status flags
      - 4 ``reg_clk`` cycles
    * - both
      - everything

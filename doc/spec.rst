@@ -160,8 +160,10 @@ a stalled engine can never have its reorder slot overwritten.
 Each tile's feed sender sends a 32-bit beat at most every 4 cycles, whenever
 the prefetch buffer has one. A beat that is late, because the tile's bank was
 taken by writes, stops that tile's decoding for the missing cycles. This is
-the only way an engine can fall behind, and only malformed input (restarts
-that bring writes back to one bank) can cause it.
+the only way an engine can fall behind. Malformed input (restarts that bring
+writes back to one bank) can cause it, and so can engines enabled together
+while windows wait: an engine that starts from idle as a new window is
+written to its bank stalls once, for at most about one write burst.
 
 A ring slot is freed when the last word of its window has been read, or when
 its window is discarded.
@@ -179,12 +181,10 @@ starts the load only when no window that a tile still reads uses the spare
 bank. A window uses its bank from dispatch until 8 cycles after its last beat
 has been sent to the tile.
 
-The register file decodes the ``ENGINE_ENABLE`` address in the cycle before
-the access, because the bridge holds the address stable from before the
-request crosses into ``clk``, and a write lands in ``ENGINE_ENABLE`` in the
-cycle after its access. Both keep the new register off the access decode's
-paths. The register's bits go straight to the feed scheduler, which ANDs
-each engine's ready term with its bit.
+``ENGINE_ENABLE`` is written at the access like the other registers, and
+it is reset by the core half of the register bridge's reset, so that a core
+reset keeps the engines that the host has left out. Its bits go straight to
+the feed scheduler, which ANDs each engine's ready term with its bit.
 
 Register bridge
 ~~~~~~~~~~~~~~~
@@ -484,9 +484,11 @@ proof passed, but it did not meet setup in either grade: the mask must enter
 the dispatch logic's ready terms, whose paths keep 66 to 97 ps of slack in
 the product, and the nearest spare group lies 16 um from that logic, so one
 spare gate there costs about 90 ps and the groups of the other engines lie
-35 to 76 um away (run ``r27_engine_mask_metal_only``). Release 1.4 is
-therefore an all-layer build of the changed RTL in both grades, and its RTL
-is the released RTL.
+35 to 76 um away (run ``r27_engine_mask_metal_only``, whose request is kept
+in its commit). Release 1.4 is therefore an all-layer build of the changed
+RTL in both grades, and ``STATUS.OVERFLOW``, which the top's rehearsal
+added, is part of it as the interface specification defines it (section
+"Status flags").
 
 .. list-table::
    :header-rows: 1

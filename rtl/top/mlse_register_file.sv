@@ -4,6 +4,7 @@ module mlse_register_file (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              sets_rst_n,
+  input  logic              enable_rst_n,
   input  logic              scan_en,
 
   input  logic              access,
@@ -163,21 +164,12 @@ module mlse_register_file (
     end
   end
 
-  // Engine enables, all set after reset. The bridge holds the address from
-  // before the access, so its decode is registered a cycle ahead, and a
-  // write lands in the cycle after the access.
-  logic enable_addressed;
-  logic enable_write;
-
+  // Engine enables, set by the register port's reset alone, so that a core
+  // reset keeps an engine that the host has left out
   always_ff @(posedge clk) begin
-    enable_addressed <= (access_addr == ADDR_ENGINE_ENABLE);
-    enable_write <= write & enable_addressed;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!enable_rst_n) begin
       engine_enable <= 8'hFF;
-    end else if (enable_write) begin
+    end else if (write && access_addr == ADDR_ENGINE_ENABLE) begin
       engine_enable <= access_wdata[7:0];
     end
   end
@@ -233,11 +225,9 @@ module mlse_register_file (
         ADDR_DISCARD_COUNT: access_rdata = {16'd0, discard_count};
         ADDR_REFUSAL_COUNT: access_rdata = {16'd0, refusal_count};
         ADDR_WINDOW_COUNT: access_rdata = window_count;
+        ADDR_ENGINE_ENABLE: access_rdata = {24'd0, engine_enable};
         default: access_rdata = '0;
       endcase
-    end
-    if (enable_addressed) begin
-      access_rdata[7:0] = access_rdata[7:0] | engine_enable;
     end
   end
 

@@ -259,6 +259,7 @@ module mlse_top (
     .clk            (clk),
     .rst_n          (regs_rst_n),
     .sets_rst_n     (sets_rst_n),
+    .enable_rst_n   (bridge_core_rst_n),
     .scan_en        (scan_en),
     .access         (access),
     .access_write   (access_write),
