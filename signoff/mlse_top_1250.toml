@@ -80,4 +80,10 @@ reason = "scan_en is held low in the functional mode, so no tile flop takes its 
 what = "unread_input"
 names = ["reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]",
          "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "the parameter registers store bits 9:0 and 25:16 only and STATUS clears by bits 1 to 3, as the register map says, so these bits are read by nothing"
+reason = "the parameter registers store bits 9:0 and 25:16 only, STATUS clears by bits 1 to 3 and 5 and ENGINE_ENABLE stores bits 7:0, as the register map says, so these bits are read by nothing"
+
+# A late read of an input SRAM, whose gated clock holds its output, fails the
+# bench through the RTL's read-data assertion
+[[fault]]
+patch = "tests/faults/sram_late_read.patch"
+fails = "bench"

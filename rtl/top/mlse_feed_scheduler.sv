@@ -189,11 +189,21 @@ module mlse_feed_scheduler (
 
     // Register the SRAM output before any logic, only when a read returns.
     // The prefetch buffers take the word in the cycle after.
+    logic return_take;
     logic return_clk;
+
+    assign return_take = tag_ram[b].valid;
+
+    // The bank's clock stops between accesses, so its output holds the last
+    // word read, and a capture a cycle late would take that word rather than
+    // an unknown value. Take the output only in the cycle after a read of
+    // this bank.
+    assert property (@(posedge clk) rst_n !== 1'b1 || return_take !== 1'b1 || $past(ram_ce[b] && !ram_we[b]) === 1'b1)
+      else $error("input bank %0d: read data taken in a cycle that no read made valid", b);
 
     mlse_clock_gate u_return_gate (
       .clk         (clk),
-      .enable      (tag_ram[b].valid),
+      .enable      (return_take),
       .test_enable (scan_en),
       .gated_clk   (return_clk)
     );

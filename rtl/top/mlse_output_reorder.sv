@@ -115,7 +115,17 @@ module mlse_output_reorder (
     // Take write data only for a write, and the SRAM output only when a read
     // of this bank returns
     logic write_clk;
+    logic read_take;
     logic read_clk;
+
+    assign read_take = tag_ram.valid & (tag_ram.bank == b);
+
+    // The bank's clock stops between accesses, so its output holds the last
+    // word read, and a capture a cycle late would take that word rather than
+    // an unknown value. Take the output only in the cycle after a read of
+    // this bank.
+    assert property (@(posedge clk) rst_n !== 1'b1 || read_take !== 1'b1 || $past(ram_ce[b] && !ram_we[b]) === 1'b1)
+      else $error("reorder bank %0d: read data taken in a cycle that no read made valid", b);
 
     mlse_clock_gate u_write_gate (
       .clk         (clk),
@@ -126,7 +136,7 @@ module mlse_output_reorder (
 
     mlse_clock_gate u_read_gate (
       .clk         (clk),
-      .enable      (tag_ram.valid & (tag_ram.bank == b)),
+      .enable      (read_take),
       .test_enable (scan_en),
       .gated_clk   (read_clk)
     );
