@@ -67,11 +67,11 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=bursts",
-      "+test=swaps",
-      "+test=ties",
+      "+test=bursts +then=full_rate_seven",
+      "+test=swaps +then=enable_changes",
+      "+test=ties +then=one_disabled",
       "+test=malformed",
-      "+test=registers",
+      "+test=registers +then=engine_registers",
       "+test=core_reset",
       "+test=reg_reset",
       "+test=resets",

@@ -67,11 +67,11 @@
     ],
     "plusargs": [
       "+test=workload +period_ns=0.8",
-      "+test=bursts +period_ns=0.8",
-      "+test=swaps +period_ns=0.8",
-      "+test=ties +period_ns=0.8",
+      "+test=bursts +then=full_rate_seven +period_ns=0.8",
+      "+test=swaps +then=enable_changes +period_ns=0.8",
+      "+test=ties +then=one_disabled +period_ns=0.8",
       "+test=malformed +period_ns=0.8",
-      "+test=registers +period_ns=0.8",
+      "+test=registers +then=engine_registers +period_ns=0.8",
       "+test=core_reset +period_ns=0.8",
       "+test=reg_reset +period_ns=0.8",
       "+test=resets +period_ns=0.8",

@@ -38,6 +38,9 @@ module mlse_top_tb;
   localparam int DISCARDED = 2;
   localparam int DROPPED = 3;
   localparam int SWAP_VALID = 4;
+  // From release 1.4
+  localparam logic [11:0] ADDR_ENGINE_ENABLE = 12'h047;
+  localparam int OVERFLOW = 5;
   localparam logic [31:0] FIELD_MASK = 32'h03FF_03FF;
 
   logic [127:0] window_beats [WINDOWS * BEATS];
@@ -223,6 +226,8 @@ module mlse_top_tb;
   bit model_discarded = 1'b0;
   bit model_dropped = 1'b0;
   bit dropped_unknown = 1'b0;
+  // STATUS.OVERFLOW: set by a window discarded because its ring slot was taken
+  bit model_overflowed = 1'b0;
 
   function automatic void count_discard();
     if (model_discard_count < 16'hFFFF)
@@ -341,6 +346,7 @@ module mlse_top_tb;
         fail($sformatf("window q %0d was not decided", candidate_q[0]));
       overflow_discards++;
       model_dropped = 1'b1;
+      model_overflowed = 1'b1;
       count_discard();
       void'(candidate_q.pop_front());
       void'(candidate_content.pop_front());
@@ -432,6 +438,7 @@ module mlse_top_tb;
     model_discarded = 1'b0;
     model_dropped = 1'b0;
     dropped_unknown = 1'b0;
+    model_overflowed = 1'b0;
     foreach (shadow_model[r]) begin
       shadow_model[r] = '0;
       active_model[r] = '0;
@@ -598,7 +605,7 @@ module mlse_top_tb;
   endtask
 
   function automatic logic [31:0] status_model();
-    return {27'd0, swap_valid_model, model_dropped, model_discarded, refused_model, pending_model};
+    return {26'd0, model_overflowed, swap_valid_model, model_dropped, model_discarded, refused_model, pending_model};
   endfunction
 
   // Shadow writes and COMMIT while no swap is pending
@@ -723,6 +730,9 @@ module mlse_top_tb;
   // Compare status and counters with the model once traffic has drained
   task automatic check_counters(bit any_dropped = 1'b0);
     logic [31:0] mask = dropped_unknown || any_dropped ? ~(32'd1 << DROPPED) : 32'hFFFF_FFFF;
+    // A restarted window that may have overflowed leaves OVERFLOW open, unless another overflow set it
+    if (dropped_unknown && !model_overflowed)
+      mask &= ~(32'd1 << OVERFLOW);
     expect_read(ADDR_STATUS, status_model(), "STATUS", mask);
     expect_read(ADDR_DISCARD_COUNT, model_discard_count, "DISCARD_COUNT");
     expect_read(ADDR_REFUSAL_COUNT, refusal_model, "REFUSAL_COUNT");
@@ -776,6 +786,108 @@ module mlse_top_tb;
     join
   endtask
 
+  // Engine enables and STATUS.OVERFLOW, from release 1.4
+  localparam logic [7:0] ALL_ENGINES = 8'hFF;
+  // A quarter lane brings one window every 75.9 cycles in the product and 84.4 in the 1.25 GHz grade
+  localparam int QUARTER_LANE_PERIOD = 75;
+  // Give each engine of the walk a window's length to finish before measuring
+  localparam int WALK_WINDOWS = 26;
+  localparam int WALK_SETTLE = 640;
+  localparam int WALK_PERIODS = 16;
+  localparam int PAUSE_WINDOWS = 52;
+  localparam int PAUSE_QUIET = 800;
+  // Start the ENGINE_ENABLE write late enough that the boundary falls inside the offset range
+  localparam int DISPATCH_WRITE_LEAD = 12;
+  localparam int DISPATCH_WAIT = 200;
+  localparam int DISPATCH_OFFSET_LIMIT = 64;
+  // Seven engines fall behind by one window in 512 cycles, so the ring first overflows at about window 200.
+  localparam int SEVEN_WINDOWS = 216;
+  localparam int CLEAR_WRITE_LEAD = 12;
+  localparam int CLEAR_OFFSET_LIMIT = 64;
+
+  // ENGINE_ENABLE is set by reg_rst_n and kept by rst_n
+  logic [7:0] enable_model = ALL_ENGINES;
+
+  always @(negedge reg_rst_n)
+    enable_model = ALL_ENGINES;
+
+  // Log the first word of every window with its cycle, unwrapping out_window against next_q
+  int unsigned first_word_q [$];
+  int unsigned first_word_cycle [$];
+
+  always @(negedge clk) begin
+    if (checking && cycle >= ignore_until && out_valid === 1'b1 && out_word === 4'd0) begin
+      first_word_q.push_back(next_q - 32'(8'(next_q[7:0] - out_window)));
+      first_word_cycle.push_back(cycle);
+    end
+  end
+
+  always @(negedge rst_n) begin
+    first_word_q.delete();
+    first_word_cycle.delete();
+  end
+
+  // Cycle of a window's first word, or -1 when it has not been sent
+  function automatic longint first_word_at(int unsigned q);
+    foreach (first_word_q[i])
+      if (first_word_q[i] == q)
+        return first_word_cycle[i];
+    return -1;
+  endfunction
+
+  task automatic set_enables(logic [7:0] enables);
+    reg_write_raw(ADDR_ENGINE_ENABLE, {24'($urandom), enables});
+    enable_model = enables;
+  endtask
+
+  task automatic check_status_and_enables(bit any_dropped = 1'b0);
+    check_counters(any_dropped);
+    expect_read(ADDR_ENGINE_ENABLE, {24'd0, enable_model}, "ENGINE_ENABLE");
+  endtask
+
+  task automatic clear_overflow();
+    reg_write_raw(ADDR_STATUS, 32'd1 << OVERFLOW);
+    model_overflowed = 1'b0;
+  endtask
+
+  // Send windows at one per period cycles
+  function automatic void push_spaced(int count, int first_content, int stride, int period);
+    for (int i = 0; i < count; i++) begin
+      push_window((first_content + i * stride) % WINDOWS);
+      push_idle(period - BEATS);
+    end
+  endfunction
+
+  // Throughput over whole input periods, phased to the start of window first_q
+  task automatic measure_spaced(input int unsigned first_q, input int period, input int periods, output real figure);
+    int words_at_start;
+    while (!start_cycle.exists(first_q))
+      @(negedge clk);
+    while ((cycle - start_cycle[first_q]) % period != 0)
+      @(negedge clk);
+    words_at_start = words_seen;
+    repeat (periods * period)
+      @(negedge clk);
+    figure = (words_seen - words_at_start) * 32.0 / (periods * period);
+  endtask
+
+  // End one run and start the next from both resets
+  task automatic restart_run(string name);
+    drain();
+    check_pending(1'b0);
+    if (swap_waiting != 0)
+      fail("a swap was never resolved");
+    phase($sformatf("%0d windows decided, %0d words, %0d short and %0d overflow discards",
+                    decided_windows, words_seen, short_discards, overflow_discards));
+    idle_noise = 1'b0;
+    overflow_allowed = 1'b0;
+    @(negedge clk);
+    reset_both();
+    wait_core_ready();
+    run_name = {"test=", name};
+    phase("both resets, then the next run");
+  endtask
+
 `include "mlse_top_tb_runs.svh"
 
   // Run selection
@@ -785,6 +897,7 @@ module mlse_top_tb;
     int unsigned watchdog_us;
     bit files_ok;
     int handle;
+    string then_test;
     test = "workload";
     seed = 1;
     watchdog_us = 40;
@@ -792,6 +905,8 @@ module mlse_top_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    if (test == "one_disabled" || test == "full_rate_seven" || $test$plusargs("then="))
+      watchdog_us = 120;
     run_name = {"test=", test};
 
     foreach (window_beats[i])
@@ -858,8 +973,16 @@ module mlse_top_tb;
       "restarts": run_restarts();
       "random": run_random();
       "swap_timing": run_swap_timing();
+      "one_disabled", "enable_changes", "full_rate_seven", "engine_registers": run_engine_tests(test);
       default: fail($sformatf("unknown run %s", test));
     endcase
+
+    // A run of release 1.4 chained behind a released one, so that the sign-off
+    // list of runs stays within its limit
+    if ($value$plusargs("then=%s", then_test)) begin
+      restart_run(then_test);
+      run_engine_tests(then_test);
+    end
 
     drain();
     check_pending(1'b0);

@@ -771,3 +771,453 @@
     drain();
     check_counters();
   endtask
+
+  // Release 1.4: engine enables and STATUS.OVERFLOW
+
+  // Each engine left out in turn at the rate of a quarter lane
+  task automatic run_one_disabled();
+    real figure;
+    real lowest = 1000.0;
+    int unsigned first;
+    int unsigned changed_at;
+    phase("load the typical set");
+    load_set(SET_TYPICAL);
+    commit();
+    wait_loaded();
+    phase("windows at one per 75 cycles, with one engine left out at a time");
+    first = next_q;
+    push_spaced(8 * WALK_WINDOWS, 5, 3, QUARTER_LANE_PERIOD);
+    resolve_swap(first);
+    for (int e = 0; e < 8; e++) begin
+      set_enables(ALL_ENGINES & ~(8'd1 << e));
+      changed_at = cycle;
+
+      // Let the engine finish its window, then measure from the next window start
+      while (cycle - changed_at < WALK_SETTLE)
+        @(negedge clk);
+      measure_spaced(next_q, QUARTER_LANE_PERIOD, WALK_PERIODS, figure);
+      phase($sformatf("engine %0d left out: decided_per_cycle %0.3f", e, figure));
+      if (figure < lowest)
+        lowest = figure;
+    end
+    $display("FIGURE decided_per_cycle_7_engines %0.3f", lowest);
+    if (lowest < 5.90)
+      fail($sformatf("decided_per_cycle %0.3f with seven engines is below 5.90", lowest));
+    drain();
+    set_enables(ALL_ENGINES);
+    check_status_and_enables();
+  endtask
+
+  // Disable the only enabled engine around the dispatch of a window sent offset
+  // cycles after a reg_clk edge, then enable it again. Words leave in window
+  // order, so the last window must be sent first for the first word to show
+  // when this one was dispatched.
+  task automatic disable_at_dispatch(input int offset, input int engine, output bit taken);
+    int unsigned window_q;
+    int unsigned released_at;
+    longint first_word;
+    set_enables(8'd1 << engine);
+    wait_input_sent();
+    while (candidate_q.size() != 0 || expect_word != 0)
+      @(negedge clk);
+    @(posedge reg_clk);
+    window_q = next_q;
+    push_idle(offset);
+    push_window((offset * 7 + engine) % WINDOWS);
+    repeat (DISPATCH_WRITE_LEAD)
+      @(posedge reg_clk);
+    set_enables(8'h00);
+    wait_input_sent();
+    repeat (DISPATCH_WAIT)
+      @(negedge clk);
+    released_at = cycle;
+    set_enables(8'd1 << engine);
+    first_word = first_word_at(window_q);
+    taken = first_word >= 0 && first_word < released_at;
+    if (taken)
+      phase($sformatf("window %0d at offset %0d went to engine %0d", window_q, offset, engine));
+    else
+      phase($sformatf("window %0d at offset %0d waited for engine %0d to be enabled again", window_q, offset, engine));
+  endtask
+
+  // Every engine disabled while each decodes, at the full input rate, then all enabled
+  task automatic pause_all_engines();
+    int unsigned first;
+    int unsigned paused_at;
+    int unsigned resumed_at;
+    int unsigned first_waiting;
+    int words_paused;
+    longint first_word;
+    bit found_waiting = 1'b0;
+    phase("disable every engine while each decodes, at one window per 64 cycles");
+    overflow_allowed = 1'b1;
+    first = next_q;
+    push_paced(PAUSE_WINDOWS, 9, 5);
+    if (swap_waiting != 0)
+      resolve_swap(first);
+    while (!start_cycle.exists(first + 10))
+      @(negedge clk);
+    set_enables(8'h00);
+    paused_at = cycle;
+
+    // Words of the windows in the engines end within a window's length
+    repeat (PAUSE_QUIET)
+      @(negedge clk);
+    words_paused = words_seen;
+    while (!start_cycle.exists(first + PAUSE_WINDOWS - 4))
+      @(negedge clk);
+    if (words_seen != words_paused)
+      fail($sformatf("%0d words sent while every engine was disabled", words_seen - words_paused));
+    resumed_at = cycle;
+    set_enables(ALL_ENGINES);
+    drain(1'b1, 800);
+    overflow_allowed = 1'b0;
+
+    // The ring holds the 32 windows that waited, and later windows up to the enable are discarded
+    for (int unsigned q = first; q < next_q; q++) begin
+      first_word = first_word_at(q);
+      if (!found_waiting && first_word > resumed_at) begin
+        found_waiting = 1'b1;
+        first_waiting = q;
+        phase($sformatf("windows %0d to %0d waited in the ring", q, q + 31));
+      end
+      if (!found_waiting)
+        continue;
+      if (q < first_waiting + 32 && first_word < 0)
+        fail($sformatf("window %0d was discarded, though it waited in the ring", q));
+      else if (q >= first_waiting + 32 && start_cycle[q] < resumed_at && first_word >= 0)
+        fail($sformatf("window %0d was decided, though 32 windows waited in the ring", q));
+    end
+    if (!found_waiting)
+      fail("no window waited for the engines to be enabled");
+    else if (!start_cycle.exists(first_waiting + 32) || start_cycle[first_waiting + 32] >= resumed_at)
+      fail("bench fault: the ring did not fill while every engine was disabled");
+    phase($sformatf("%0d windows discarded by overflow", overflow_discards));
+    check_status_and_enables();
+    clear_overflow();
+    reg_write_raw(ADDR_STATUS, (32'd1 << DISCARDED) | (32'd1 << DROPPED));
+    model_discarded = 1'b0;
+    model_dropped = 1'b0;
+    reg_write_raw(ADDR_DISCARD_COUNT, 32'h0);
+    model_discard_count = 0;
+    check_status_and_enables();
+  endtask
+
+  // Swaps with engines disabled
+  task automatic swap_with_disabled();
+    int unsigned first;
+    longint first_words [2];
+    phase("engine 2 disabled during a swap under traffic");
+    set_enables(8'hFB);
+    load_set(SET_RANDOM);
+    push_spaced(12, 20, 7, QUARTER_LANE_PERIOD);
+    repeat (3 * QUARTER_LANE_PERIOD)
+      @(negedge clk);
+    commit();
+    wait_loaded();
+    resolve_swap();
+    drain();
+    phase("engine 2 alone decides two windows on the set that it loaded while disabled");
+    set_enables(8'h04);
+    first = next_q;
+    push_window(33);
+    push_window(44);
+    drain();
+    foreach (first_words[i])
+      first_words[i] = first_word_at(first + i);
+    if (first_words[1] - first_words[0] < 400)
+      fail($sformatf("the second window began %0d cycles after the first, so another engine took it",
+                     first_words[1] - first_words[0]));
+
+    phase("COMMIT with every engine disabled");
+    set_enables(8'h00);
+    load_set(SET_TIES);
+    commit();
+    wait_loaded();
+    check_status_and_enables();
+    first = next_q;
+    push_window(46);
+    wait_input_sent();
+    repeat (200)
+      @(negedge clk);
+    expect_read(ADDR_STATUS, 0, "STATUS.SWAP_VALID with the window waiting", 32'd1 << SWAP_VALID);
+    set_enables(8'h80);
+    resolve_swap(first);
+    drain();
+    set_enables(ALL_ENGINES);
+    check_status_and_enables();
+  endtask
+
+  // Writes of ENGINE_ENABLE under traffic
+  task automatic run_enable_changes();
+    phase("load the strong-chirp set");
+    load_set(SET_CHIRP);
+    commit();
+    wait_loaded();
+    pause_all_engines();
+
+    // Bisect for the first window offset that waits, as for a COMMIT in test=swap_timing
+    phase("bisect the window offset against a write that disables the only enabled engine");
+    begin
+      int low = 0;
+      int high = DISPATCH_OFFSET_LIMIT;
+      int engine = 0;
+      bit taken;
+      bit [1:0] outcomes = 2'b00;
+      disable_at_dispatch(low, engine, taken);
+      if (!taken)
+        fail("a window sent well before the write waited");
+      engine = (engine + 1) % 8;
+      disable_at_dispatch(high, engine, taken);
+      if (taken)
+        fail($sformatf("a window sent %0d cycles after the edge went to a disabled engine", high));
+      while (high - low > 1) begin
+        int middle = (low + high) / 2;
+        engine = (engine + 1) % 8;
+        disable_at_dispatch(middle, engine, taken);
+        if (taken)
+          low = middle;
+        else
+          high = middle;
+      end
+      // Repeat around the boundary, because the write crosses into the core clock
+      for (int offset = low - 2; offset <= low + 3; offset++) begin
+        engine = (engine + 1) % 8;
+        disable_at_dispatch(offset, engine, taken);
+        outcomes[taken] = 1'b1;
+      end
+      if (outcomes != 2'b11)
+        fail("bench fault: the offsets around the boundary all gave one outcome");
+    end
+    set_enables(ALL_ENGINES);
+    drain();
+    check_status_and_enables();
+    swap_with_disabled();
+  endtask
+
+  // One engine left out at the full input rate
+  task automatic run_full_rate_seven();
+    real figure;
+    int unsigned first;
+    phase("load the typical set");
+    load_set(SET_TYPICAL);
+    commit();
+    wait_loaded();
+    phase($sformatf("engine 3 left out, %0d windows at one per 64 cycles", SEVEN_WINDOWS));
+    set_enables(8'hF7);
+    overflow_allowed = 1'b1;
+    first = next_q;
+    push_paced(SEVEN_WINDOWS, 11, 7);
+    resolve_swap(first);
+    measure_throughput(first, decided_windows + 16, 32, figure);
+    phase($sformatf("decided_per_cycle %0.3f with seven engines", figure));
+    if (figure < 6.10 || figure > 6.15)
+      fail($sformatf("decided_per_cycle %0.3f with seven engines, expected 6.125", figure));
+    drain(1'b1, 500);
+    overflow_allowed = 1'b0;
+    phase($sformatf("%0d windows discarded by overflow", overflow_discards));
+    if (overflow_discards == 0)
+      fail("seven engines at one window per 64 cycles discarded none");
+    check_status_and_enables();
+  endtask
+
+  // Clear DISCARDED, DROPPED and OVERFLOW around one overflow, the start beat of a
+  // window sent offset cycles after a reg_clk edge. The ring holds one waiting
+  // window, and 31 one-beat windows bring the numbering back to its slot.
+  task automatic clear_at_overflow(input int offset, output bit kept);
+    logic [31:0] status;
+    @(posedge reg_clk);
+    repeat (BEATS - 1)
+      push_beat(1'b1, 1'b1, -1, 0);
+    push_idle(offset);
+    push_beat(1'b1, 1'b1, -1, 0);
+    repeat (CLEAR_WRITE_LEAD)
+      @(posedge reg_clk);
+    reg_write_raw(ADDR_STATUS, (32'd1 << DISCARDED) | (32'd1 << DROPPED) | (32'd1 << OVERFLOW));
+    wait_input_sent();
+    reg_read(ADDR_STATUS, status);
+    kept = status[OVERFLOW];
+    if (kept)
+      phase($sformatf("overflow at offset %0d kept its flags", offset));
+    else
+      phase($sformatf("overflow at offset %0d was cleared", offset));
+    if (status[DISCARDED] !== kept || status[DROPPED] !== kept)
+      fail($sformatf("STATUS %h: DISCARDED, DROPPED and OVERFLOW differ after one discard met their clear", status));
+    if ((status & 32'h13) !== (status_model() & 32'h13))
+      fail($sformatf("STATUS %h: bits 0, 1 and 4 changed, expected %h", status, status_model() & 32'h13));
+    model_discarded = status[DISCARDED];
+    model_dropped = status[DROPPED];
+    dropped_unknown = 1'b0;
+    model_overflowed = kept;
+  endtask
+
+  // ENGINE_ENABLE and STATUS.OVERFLOW
+  task automatic run_engine_registers();
+    logic [31:0] patterns [] = '{32'hFFFF_FF5A, 32'h0000_00A5, 32'h1234_5600, 32'h8000_00FF};
+    logic [31:0] status;
+    int unsigned first;
+    phase("reset values");
+    expect_read(ADDR_ENGINE_ENABLE, 32'h0000_00FF, "ENGINE_ENABLE after reset");
+    expect_read(ADDR_STATUS, 0, "STATUS after reset");
+    check_status_and_enables();
+
+    phase("ENGINE_ENABLE keeps bits 7:0");
+    foreach (patterns[i]) begin
+      reg_write_raw(ADDR_ENGINE_ENABLE, patterns[i]);
+      enable_model = patterns[i][7:0];
+      expect_read(ADDR_ENGINE_ENABLE, {24'd0, enable_model}, "ENGINE_ENABLE");
+    end
+    check_status_and_enables();
+
+    phase("reg_rst_n alone enables every engine");
+    set_enables(8'h3C);
+    @(negedge reg_clk);
+    pulse_reg_reset();
+    if (enable_model !== ALL_ENGINES)
+      fail("bench fault: the model kept ENGINE_ENABLE through reg_rst_n");
+    check_status_and_enables();
+
+    phase("a swap with a refused COMMIT sets STATUS bits 1 and 4");
+    set_enables(ALL_ENGINES);
+    commit();
+    reg_write_raw(ADDR_COMMIT, 32'h0);
+    reg_read(ADDR_STATUS, status);
+    if (!status[PENDING])
+      fail("STATUS.PENDING cleared before the refused COMMIT could be confirmed");
+    refusal_model += 1;
+    refused_model = 1'b1;
+    wait_loaded();
+    first = next_q;
+    push_window(17);
+    resolve_swap(first);
+    drain();
+    check_status_and_enables();
+
+    phase("one window waits with every engine disabled; restarts of 31 one-beat windows after it");
+    set_enables(8'h00);
+    push_window(18);
+    repeat (BEATS - 1)
+      push_beat(1'b1, 1'b1, -1, 0);
+    wait_input_sent();
+    expect_read(ADDR_STATUS, status_model(), "STATUS after restarts alone");
+
+    phase("a window on the waiting window's slot overflows");
+    push_beat(1'b1, 1'b1, -1, 0);
+    wait_input_sent();
+    model_overflowed = 1'b1;
+    model_dropped = 1'b1;
+    expect_read(ADDR_STATUS, status_model(), "STATUS after an overflow");
+
+    phase("a write of 1 to bit 5 clears OVERFLOW alone");
+    clear_overflow();
+    expect_read(ADDR_STATUS, status_model(), "STATUS after clearing OVERFLOW");
+
+    phase("writes of 0 to bit 5 leave OVERFLOW");
+    repeat (BEATS)
+      push_beat(1'b1, 1'b1, -1, 0);
+    wait_input_sent();
+    model_overflowed = 1'b1;
+    expect_read(ADDR_STATUS, status_model(), "STATUS after a second overflow");
+    reg_write_raw(ADDR_STATUS, 32'h0);
+    expect_read(ADDR_STATUS, status_model(), "STATUS after a write of 0");
+    reg_write_raw(ADDR_STATUS, ~(32'd1 << OVERFLOW));
+    refused_model = 1'b0;
+    model_discarded = 1'b0;
+    model_dropped = 1'b0;
+    expect_read(ADDR_STATUS, status_model(), "STATUS after a write of 1 to every bit but 5");
+
+    // Bisect for the first offset at which the overflow keeps its flags
+    phase("bisect an overflow against a write that clears its flags");
+    begin
+      int low = 0;
+      int high = CLEAR_OFFSET_LIMIT;
+      bit kept;
+      bit [1:0] outcomes = 2'b00;
+      clear_at_overflow(low, kept);
+      if (kept)
+        fail("an overflow well before the clear kept its flags");
+      clear_at_overflow(high, kept);
+      if (!kept)
+        fail($sformatf("an overflow %0d cycles after the edge was cleared", high));
+      while (high - low > 1) begin
+        int middle = (low + high) / 2;
+        clear_at_overflow(middle, kept);
+        if (kept)
+          high = middle;
+        else
+          low = middle;
+      end
+      for (int offset = high - 3; offset <= high + 2; offset++) begin
+        clear_at_overflow(offset, kept);
+        outcomes[kept] = 1'b1;
+      end
+      if (outcomes != 2'b11)
+        fail("bench fault: the offsets around the boundary all gave one outcome");
+    end
+
+    phase("reg_rst_n alone leaves OVERFLOW and enables every engine again");
+    repeat (BEATS)
+      push_beat(1'b1, 1'b1, -1, 0);
+    push_window(19);
+    wait_input_sent();
+    model_overflowed = 1'b1;
+    model_discarded = 1'b1;
+    model_dropped = 1'b1;
+    expect_read(ADDR_STATUS, status_model(), "STATUS after an overflow with every engine disabled");
+    @(negedge reg_clk);
+    pulse_reg_reset();
+    check_status_and_enables();
+    drain();
+    check_status_and_enables();
+
+    phase("rst_n clears OVERFLOW and keeps ENGINE_ENABLE");
+    set_enables(8'h5A);
+    pulse_core_reset(16);
+    fork
+      begin
+        wait_reg_cycle_after($realtime);
+        expect_read(ADDR_STATUS, 0, "STATUS in the first access after core reset");
+        expect_read(ADDR_ENGINE_ENABLE, 32'h0000_005A, "ENGINE_ENABLE in the first access after core reset");
+      end
+      begin
+        wait_core_ready();
+        push_paced(9, 40, 3);
+      end
+    join
+    drain();
+    check_status_and_enables();
+
+    // Engine 7 alone decodes the windows one after another; had the write
+    // come late, engines 0 to 2 would take the first three side by side.
+    phase("ENGINE_ENABLE written while rst_n is low leaves engine 7 alone from the first window");
+    fork
+      pulse_core_reset(16);
+      begin
+        @(negedge reg_clk);
+        set_enables(8'h80);
+      end
+    join
+    wait_core_ready();
+    first = next_q;
+    for (int i = 0; i < 3; i++)
+      push_window(21 + i);
+    drain();
+    for (int i = 1; i < 3; i++)
+      if (first_word_at(first + i) - first_word_at(first + i - 1) < 400)
+        fail($sformatf("window %0d began %0d cycles after the one before, so an engine other than 7 took it",
+                       first + i, first_word_at(first + i) - first_word_at(first + i - 1)));
+    check_status_and_enables();
+    set_enables(ALL_ENGINES);
+    check_status_and_enables();
+  endtask
+
+  // Release 1.4 runs
+  task automatic run_engine_tests(string name);
+    case (name)
+      "one_disabled": run_one_disabled();
+      "enable_changes": run_enable_changes();
+      "full_rate_seven": run_full_rate_seven();
+      "engine_registers": run_engine_registers();
+      default: fail($sformatf("unknown run %s", name));
+    endcase
+  endtask
