@@ -1,6 +1,6 @@
 # MLSE reference model
 
-from collections import namedtuple
+from collections import deque, namedtuple
 
 SYMBOLS = 4
 STATES = 16
@@ -252,11 +252,72 @@ def samples_of_beats(beats, per_beat=SAMPLES_PER_BEAT):
     return [(beat >> (8 * i)) & 0xFF for beat in beats for i in range(per_beat)]
 
 
+# Status and engine enables
+
+STATUS = 0x041
+ENGINE_ENABLE = 0x047
+
+STATUS_PENDING = 1 << 0
+STATUS_REFUSED = 1 << 1
+STATUS_DISCARDED = 1 << 2
+STATUS_DROPPED = 1 << 3
+STATUS_SWAP_VALID = 1 << 4
+STATUS_OVERFLOW = 1 << 5
+STATUS_STICKY = STATUS_REFUSED | STATUS_DISCARDED | STATUS_DROPPED | STATUS_OVERFLOW
+
+ENGINES = 8
+ALL_ENGINES = 0xFF
+
+CORE_RESET = "rst_n"
+REGISTER_RESET = "reg_rst_n"
+BOTH_RESETS = "both"
+
+
+def _check_reset(reset):
+    if reset not in (CORE_RESET, REGISTER_RESET, BOTH_RESETS):
+        raise ValueError("unknown reset %r" % (reset,))
+
+
+def engine_enable_after_reset(enable, reset):
+    _check_reset(reset)
+    if reset == CORE_RESET:
+        return enable & ALL_ENGINES
+    return ALL_ENGINES
+
+
+def status_after_reset(status, reset):
+    _check_reset(reset)
+    if reset == REGISTER_RESET:
+        return status
+    return 0
+
+
+# Sticky flags of one core cycle
+StatusEvents = namedtuple("StatusEvents", "refused restart_discards overflow_discards dropped_beats",
+                          defaults=(False, 0, 0, 0))
+
+
+def next_status(status, events=StatusEvents(), write=None):
+    raised = 0
+    if events.refused:
+        raised |= STATUS_REFUSED
+    if events.restart_discards or events.overflow_discards:
+        raised |= STATUS_DISCARDED
+    if events.dropped_beats or events.overflow_discards:
+        raised |= STATUS_DROPPED
+    if events.overflow_discards:
+        raised |= STATUS_OVERFLOW
+
+    # Clear on a written 1, and let an event in the same cycle win
+    cleared = 0 if write is None else write & STATUS_STICKY
+    return (status & ~cleared) | raised
+
+
 # Input window rules
 #
-# Ring overflow is not modelled. Whether window q finds its slot still taken by
-# window q - 32 depends on when the engines read, and this model does not see the
-# engines. Keep at most 32 windows in flight when you compare against it.
+# With ring set, the rules keep the 32 ring slots and discard a window whose
+# slot still holds an earlier one. The caller frees a slot with read() once the
+# engine has read its window, as the feed model below does.
 
 Cycle = namedtuple("Cycle", "valid start data reset", defaults=(0, 0, 0, False))
 InputWindow = namedtuple("InputWindow", "q epoch first_cycle last_cycle samples outcome")
@@ -268,6 +329,9 @@ LOST = "lost"
 OPEN = "open"
 LONG = "long"
 NO_WINDOW = "no window"
+OVERFLOW = "overflow"
+
+RING_SLOTS = 32
 
 # Beats in the cycle rst_n rises and in the 7 after it are ignored, since the
 # first beat taken is at the earliest 8 cycles after the release.
@@ -276,8 +340,9 @@ RESET_RELEASE_CYCLES = 8
 
 class InputRules:
 
-    def __init__(self, release_cycles=RESET_RELEASE_CYCLES):
+    def __init__(self, release_cycles=RESET_RELEASE_CYCLES, ring=False):
         self.release_cycles = release_cycles
+        self.ring = ring
         self.windows = []
         self.dropped = []
         self.ignored = []
@@ -290,24 +355,44 @@ class InputRules:
     def _restart(self):
         self.next_q = 0
         self.open = None
+        self.overflowed = None
         self.seen_window = False
+        self.slots = {}
 
     def _close(self, outcome, cycle):
         q, first, beats = self.open
         samples = samples_of_beats(beats)
         self.windows.append(InputWindow(q, self.epoch, first, cycle, samples, outcome))
         self.open = None
+        if outcome == SHORT:
+            self.read(q)
+
+    def _close_overflowed(self, cycle):
+        if self.overflowed is not None:
+            q, first, beats = self.overflowed
+            self.windows.append(InputWindow(q, self.epoch, first, cycle, samples_of_beats(beats), OVERFLOW))
+            self.overflowed = None
+
+    def slot_taken(self, q):
+        return q % RING_SLOTS in self.slots
+
+    # Free the slot of window q
+    def read(self, q):
+        slot = q % RING_SLOTS
+        if self.slots.get(slot) == q:
+            del self.slots[slot]
 
     def step(self, valid, start=0, data=0, reset=False):
         cycle = self.cycle_count
         self.cycle_count += 1
 
         # Lose the open window and restart numbering in reset. Complete windows
-        # that are still inside the block are lost as well, which depends on the
-        # engines and is not modelled.
+        # that are still inside the block are lost as well, which only the feed
+        # model sees.
         if reset:
             if self.open is not None:
                 self._close(LOST, cycle)
+            self._close_overflowed(cycle)
             if not self.in_reset:
                 self.epoch += 1
             self.in_reset = True
@@ -329,11 +414,27 @@ class InputRules:
         if start:
             if self.open is not None:
                 self._close(SHORT, cycle)
-            self.open = (self.next_q, cycle, [data])
+            self._close_overflowed(cycle)
+            q = self.next_q
             self.next_q = (self.next_q + 1) & 0xFFFFFFFF
             self.seen_window = True
+
+            # Discard the new window if its slot is still taken
+            if self.ring and self.slot_taken(q):
+                self.overflowed = (q, cycle, [data])
+                self.dropped.append(DroppedBeat(cycle, OVERFLOW))
+                return
+            self.open = (q, cycle, [data])
+            if self.ring:
+                self.slots[q % RING_SLOTS] = q
         elif self.open is not None:
             self.open[2].append(data)
+        elif self.overflowed is not None:
+            self.overflowed[2].append(data)
+            self.dropped.append(DroppedBeat(cycle, OVERFLOW))
+            if len(self.overflowed[2]) == BEATS:
+                self._close_overflowed(cycle)
+            return
         else:
             self.dropped.append(DroppedBeat(cycle, LONG if self.seen_window else NO_WINDOW))
             return
@@ -347,10 +448,15 @@ class InputRules:
             q, first, beats = self.open
             self.windows.append(InputWindow(q, self.epoch, first, None, samples_of_beats(beats), OPEN))
             self.open = None
+        self._close_overflowed(None)
         return self.windows, self.dropped
 
 
 InputResult = namedtuple("InputResult", "windows dropped ignored discard_count")
+
+
+def _discards(windows):
+    return sum(1 for window in windows if window.outcome in (SHORT, OVERFLOW))
 
 
 def input_windows(cycles, release_cycles=RESET_RELEASE_CYCLES):
@@ -358,8 +464,138 @@ def input_windows(cycles, release_cycles=RESET_RELEASE_CYCLES):
     for cycle in cycles:
         rules.step(*cycle)
     windows, dropped = rules.finish()
-    discards = sum(1 for window in windows if window.outcome == SHORT)
-    return InputResult(windows, dropped, rules.ignored, discards)
+    return InputResult(windows, dropped, rules.ignored, _discards(windows))
+
+
+# Sticky flags that an input result leaves, with no write to STATUS
+def input_status(result, status=0):
+    events = StatusEvents(restart_discards=sum(1 for window in result.windows if window.outcome == SHORT),
+                          overflow_discards=sum(1 for window in result.windows if window.outcome == OVERFLOW),
+                          dropped_beats=len(result.dropped))
+    return next_status(status, events)
+
+
+# Engine that takes a complete window
+def dispatch(ready, enable):
+    candidates = ready & enable & ALL_ENGINES
+    if not candidates:
+        return None
+    return (candidates & -candidates).bit_length() - 1
+
+
+# Feed scheduler and engines
+#
+# An engine's feed takes cycles_per_window cycles a window. It starts
+# FEED_LATENCY cycles after the dispatch, or where the engine's previous window
+# ends if that is later. The engine is ready again, and the window's ring slot
+# free, once the last word is read into the prefetch buffer, READ_LEAD cycles
+# before the feed ends. These cycles are only within a few of the RTL's, so
+# compare the order, the engine and the discards with the model, not the cycles.
+# The limit of 16 dispatched windows that the reorder buffer sets is left out.
+
+# Dispatch to first beat, and four prefetch words of 16 cycles
+FEED_LATENCY = 7
+READ_LEAD = 64
+
+DECIDED_WINDOW = "decided"
+WAITING = "waiting"
+
+
+class Feed:
+
+    def __init__(self, rules, cycles_per_window=WINDOW_SAMPLES, enable=ALL_ENGINES):
+        self.rules = rules
+        self.cycles_per_window = cycles_per_window
+        self.enable = enable & ALL_ENGINES
+        self.taken = {}
+        self.lost = set()
+        self.seen = 0
+        self._clear()
+
+    def _clear(self):
+        self.ready_at = [0] * ENGINES
+        self.feed_end = [0] * ENGINES
+        self.reading = [None] * ENGINES
+        self.decoding = [[] for engine in range(ENGINES)]
+        self.waiting = deque()
+
+    def ready(self, cycle):
+        return sum(1 << engine for engine in range(ENGINES) if self.ready_at[engine] <= cycle)
+
+    def step(self, cycle, reset=False):
+        # Lose the windows in the block in reset, keeping the enables
+        if reset:
+            self.lost.update(self.waiting)
+            for engine in range(ENGINES):
+                self.lost.update(index for index, end in self.decoding[engine] if end > cycle)
+            self._clear()
+            return
+
+        # Free the slots of windows read out
+        for engine, index in enumerate(self.reading):
+            if index is not None and self.ready_at[engine] <= cycle:
+                self.rules.read(self.rules.windows[index].q)
+                self.reading[engine] = None
+
+        # Hand the oldest waiting window out, one a cycle
+        if self.waiting:
+            engine = dispatch(self.ready(cycle), self.enable)
+            if engine is not None:
+                index = self.waiting.popleft()
+                self.taken[index] = (engine, cycle)
+                self.reading[engine] = index
+                start = max(cycle + FEED_LATENCY, self.feed_end[engine])
+                self.feed_end[engine] = start + self.cycles_per_window
+                self.ready_at[engine] = self.feed_end[engine] - READ_LEAD
+                self.decoding[engine] = [(held, end) for held, end in self.decoding[engine] if end > cycle]
+                self.decoding[engine].append((index, self.feed_end[engine]))
+
+    # Queue the windows that the input rules have completed
+    def collect(self):
+        while self.seen < len(self.rules.windows):
+            if self.rules.windows[self.seen].outcome == COMPLETE:
+                self.waiting.append(self.seen)
+            self.seen += 1
+
+
+FeedWindow = namedtuple("FeedWindow", "q epoch outcome engine dispatch_cycle")
+FeedResult = namedtuple("FeedResult", "windows input")
+
+
+# Run the input and the feed together. Each enable change (cycle, value) is a
+# write of ENGINE_ENABLE that takes effect in that cycle, so a dispatch in the
+# same cycle still goes by the value before it.
+def feed_windows(cycles, enables=(), enable=ALL_ENGINES, cycles_per_window=WINDOW_SAMPLES,
+                 release_cycles=RESET_RELEASE_CYCLES):
+    rules = InputRules(release_cycles, ring=True)
+    feed = Feed(rules, cycles_per_window, enable)
+    changes = sorted(enables)
+    position = 0
+    for number, cycle in enumerate(cycles):
+        cycle = Cycle(*cycle)
+        feed.step(number, cycle.reset)
+        rules.step(*cycle)
+        feed.collect()
+        while position < len(changes) and changes[position][0] <= number:
+            feed.enable = changes[position][1] & ALL_ENGINES
+            position += 1
+    windows, dropped = rules.finish()
+    feed.collect()
+
+    # Give each window its outcome in the feed
+    results = []
+    for index, window in enumerate(windows):
+        engine, dispatched = feed.taken.get(index, (None, None))
+        if window.outcome != COMPLETE:
+            outcome = window.outcome
+        elif index in feed.lost:
+            outcome = LOST
+        elif engine is None:
+            outcome = WAITING
+        else:
+            outcome = DECIDED_WINDOW
+        results.append(FeedWindow(window.q, window.epoch, outcome, engine, dispatched))
+    return FeedResult(results, InputResult(windows, dropped, rules.ignored, _discards(windows)))
 
 
 # Parameter set in force for each window

@@ -344,6 +344,330 @@ class InputRules(unittest.TestCase):
         self.assertEqual([(w.q, w.outcome) for w in result.windows], [(0, "open")])
 
 
+def paced_cycles(count, period, first_seed=0):
+    cycles = []
+    for i in range(count):
+        cycles += window_cycles(first_seed + i) + [model.Cycle(0)] * (period - 32)
+    return cycles
+
+
+def outcomes_of(windows):
+    counts = {}
+    for window in windows:
+        counts[window.outcome] = counts.get(window.outcome, 0) + 1
+    return counts
+
+
+class RegisterResets(unittest.TestCase):
+
+    def test_addresses_and_bits(self):
+        self.assertEqual(model.STATUS, 0x041)
+        self.assertEqual(model.ENGINE_ENABLE, 0x047)
+        self.assertEqual(model.STATUS_OVERFLOW, 0x20)
+        self.assertEqual(model.STATUS_STICKY, 0x2E)
+
+    def test_engine_enable_after_each_reset(self):
+        self.assertEqual(model.engine_enable_after_reset(0x5A, "rst_n"), 0x5A)
+        self.assertEqual(model.engine_enable_after_reset(0x00, "rst_n"), 0x00)
+        self.assertEqual(model.engine_enable_after_reset(0x5A, "reg_rst_n"), 0xFF)
+        self.assertEqual(model.engine_enable_after_reset(0x00, "both"), 0xFF)
+        with self.assertRaises(ValueError):
+            model.engine_enable_after_reset(0x5A, "scan")
+
+    def test_status_after_each_reset(self):
+        flags = model.STATUS_OVERFLOW | model.STATUS_DISCARDED | model.STATUS_PENDING
+        self.assertEqual(model.status_after_reset(flags, "rst_n"), 0)
+        self.assertEqual(model.status_after_reset(flags, "reg_rst_n"), flags)
+        self.assertEqual(model.status_after_reset(flags, "both"), 0)
+
+
+class StatusFlags(unittest.TestCase):
+
+    def test_restart_sets_discarded_only(self):
+        events = model.StatusEvents(restart_discards=1)
+        self.assertEqual(model.next_status(0, events), model.STATUS_DISCARDED)
+
+        # A short window through the input rules
+        result = model.input_windows(window_cycles(1, beats=31) + window_cycles(2))
+        self.assertEqual(model.input_status(result), model.STATUS_DISCARDED)
+
+        # And with the ring and engines behind it
+        result = model.feed_windows(window_cycles(1, beats=31) + window_cycles(2) + [model.Cycle(0)] * 8)
+        self.assertEqual([w.outcome for w in result.windows], ["short", "decided"])
+        self.assertEqual(model.input_status(result.input), model.STATUS_DISCARDED)
+
+    def test_overflow_sets_discarded_dropped_and_overflow(self):
+        events = model.StatusEvents(overflow_discards=1)
+        expected = model.STATUS_DISCARDED | model.STATUS_DROPPED | model.STATUS_OVERFLOW
+        self.assertEqual(model.next_status(0, events), expected)
+
+    def test_dropped_beat_and_refusal(self):
+        self.assertEqual(model.next_status(0, model.StatusEvents(dropped_beats=1)), model.STATUS_DROPPED)
+        self.assertEqual(model.next_status(0, model.StatusEvents(refused=True)), model.STATUS_REFUSED)
+
+    def test_write_one_clears_and_zero_keeps(self):
+        for bit in (1, 2, 3, 5):
+            flag = 1 << bit
+            self.assertEqual(model.next_status(flag, write=flag), 0, bit)
+            self.assertEqual(model.next_status(flag, write=0x3F & ~flag), flag, bit)
+
+    def test_event_wins_over_clear(self):
+        cases = [(model.STATUS_REFUSED, model.StatusEvents(refused=True)),
+                 (model.STATUS_DISCARDED, model.StatusEvents(restart_discards=1)),
+                 (model.STATUS_DROPPED, model.StatusEvents(dropped_beats=3)),
+                 (model.STATUS_OVERFLOW, model.StatusEvents(overflow_discards=1))]
+        for flag, events in cases:
+            self.assertTrue(model.next_status(flag, events, write=flag) & flag, flag)
+            self.assertTrue(model.next_status(0, events, write=0x3F) & flag, flag)
+
+    def test_overflow_leaves_bits_0_to_4(self):
+        for low in range(32):
+            # Clear OVERFLOW alone
+            self.assertEqual(model.next_status(low | model.STATUS_OVERFLOW, write=model.STATUS_OVERFLOW), low)
+
+            # Overflow adds DISCARDED and DROPPED and keeps the rest
+            status = model.next_status(low, model.StatusEvents(overflow_discards=2))
+            self.assertEqual(status & 0x1F, low | model.STATUS_DISCARDED | model.STATUS_DROPPED, low)
+            self.assertTrue(status & model.STATUS_OVERFLOW)
+
+        # PENDING and SWAP_VALID are not write-1-to-clear
+        both = model.STATUS_PENDING | model.STATUS_SWAP_VALID
+        self.assertEqual(model.next_status(both, write=0x3F), both)
+
+
+class Dispatch(unittest.TestCase):
+
+    def test_lowest_ready_and_enabled(self):
+        self.assertEqual(model.dispatch(0b10100110, 0xFF), 1)
+        self.assertEqual(model.dispatch(0b10100110, 0b11111100), 2)
+        self.assertEqual(model.dispatch(0xFF, 0x80), 7)
+        for ready in range(256):
+            for enable in range(0, 256, 5):
+                engines = [e for e in range(8) if ready >> e & 1 and enable >> e & 1]
+                self.assertEqual(model.dispatch(ready, enable), engines[0] if engines else None)
+
+    def test_none_without_candidate(self):
+        self.assertIsNone(model.dispatch(0, 0xFF))
+        self.assertIsNone(model.dispatch(0xFF, 0))
+        self.assertIsNone(model.dispatch(0x0F, 0xF0))
+
+
+class RingOverflow(unittest.TestCase):
+
+    def run_rules(self, cycles, read_at=None):
+        rules = model.InputRules(ring=True)
+        for number, cycle in enumerate(cycles):
+            if read_at and number in read_at:
+                rules.read(read_at[number])
+            rules.step(*cycle)
+        windows, dropped = rules.finish()
+        return windows, dropped
+
+    def test_no_slot_information_keeps_results(self):
+        result = model.input_windows(paced_cycles(40, 32))
+        self.assertEqual(outcomes_of(result.windows), {"complete": 40})
+        self.assertEqual(result.discard_count, 0)
+        self.assertEqual(result.dropped, [])
+
+    def test_taken_slot_discards_window(self):
+        windows, dropped = self.run_rules(paced_cycles(34, 32))
+        self.assertEqual([w.outcome for w in windows], ["complete"] * 32 + ["overflow"] * 2)
+        self.assertEqual([w.q for w in windows[32:]], [32, 33])
+        self.assertEqual(len(dropped), 64)
+        self.assertTrue(all(beat.reason == "overflow" for beat in dropped))
+        self.assertEqual(dropped[0].cycle, 32 * 32)
+
+    def test_read_slot_takes_window(self):
+        windows, dropped = self.run_rules(paced_cycles(34, 32), read_at={1000: 0})
+        self.assertEqual([w.outcome for w in windows[32:]], ["complete", "overflow"])
+        self.assertEqual(len(dropped), 32)
+
+    def test_restart_frees_its_slot(self):
+        cycles = window_cycles(0, beats=10) + paced_cycles(33, 32, 1)
+        windows, dropped = self.run_rules(cycles)
+        self.assertEqual(windows[0].outcome, "short")
+        self.assertEqual(windows[32].q, 32)
+        self.assertEqual(windows[32].outcome, "complete")
+        self.assertEqual(windows[33].outcome, "overflow")
+
+    def test_start_during_overflowed_window(self):
+        # The overflowed window's beats are dropped up to the next start, which
+        # discards nothing more
+        cycles = paced_cycles(32, 32) + window_cycles(32, beats=12) + window_cycles(33)
+        rules = model.InputRules(ring=True)
+        for number, cycle in enumerate(cycles):
+            if number == 32 * 32 + 5:
+                rules.read(1)
+            rules.step(*cycle)
+        windows, dropped = rules.finish()
+        self.assertEqual([(w.q, w.outcome) for w in windows[32:]], [(32, "overflow"), (33, "complete")])
+        self.assertEqual(len(dropped), 12)
+        result = model.InputResult(windows, dropped, rules.ignored, 1)
+        self.assertEqual(model.input_status(result),
+                         model.STATUS_DISCARDED | model.STATUS_DROPPED | model.STATUS_OVERFLOW)
+
+    def test_reset_frees_every_slot(self):
+        cycles = paced_cycles(32, 32) + [model.Cycle(0, 0, 0, True)] * 16 + [model.Cycle(0)] * 8
+        cycles += paced_cycles(32, 32)
+        windows, dropped = self.run_rules(cycles)
+        self.assertEqual(outcomes_of(windows), {"complete": 64})
+        self.assertEqual(windows[-1].epoch, 1)
+
+
+class FeedModel(unittest.TestCase):
+
+    def dispatched(self, result):
+        return [w for w in result.windows if w.engine is not None]
+
+    def test_lowest_engine_takes_each_window(self):
+        # Spaced out, engine 0 is always ready again
+        result = model.feed_windows(paced_cycles(10, 1000))
+        self.assertEqual([w.engine for w in result.windows], [0] * 10)
+
+        # At the full rate the engines take windows in turn
+        result = model.feed_windows(paced_cycles(24, 64) + [model.Cycle(0)] * 600)
+        self.assertEqual([w.engine for w in result.windows], list(range(8)) * 3)
+        self.assertEqual(outcomes_of(result.windows), {"decided": 24})
+
+    def test_masked_engine_never_takes(self):
+        result = model.feed_windows(paced_cycles(64, 64) + [model.Cycle(0)] * 600, enable=0xF7)
+        self.assertEqual(outcomes_of(result.windows), {"decided": 64})
+        self.assertNotIn(3, [w.engine for w in result.windows])
+
+        # Random writes of ENGINE_ENABLE: a dispatch goes by the value before a
+        # write in its own cycle
+        rng = random.Random(13)
+        changes = [(cycle, rng.randrange(1, 256)) for cycle in range(0, 12000, 157)]
+        result = model.feed_windows(paced_cycles(150, 70) + [model.Cycle(0)] * 4000, changes)
+        checked = 0
+        for window in self.dispatched(result):
+            enable = 0xFF
+            for cycle, value in changes:
+                if cycle < window.dispatch_cycle:
+                    enable = value
+            self.assertTrue(enable >> window.engine & 1, window)
+            checked += 1
+        progress("%d dispatches under %d enable writes" % (checked, len(changes)))
+        self.assertGreater(checked, 100)
+
+    def test_write_in_dispatch_cycle(self):
+        # Window 0 completes at cycle 31 and is dispatched at cycle 32
+        before = model.feed_windows(window_cycles(0) + [model.Cycle(0)] * 10, [(32, 0x02)])
+        after = model.feed_windows(window_cycles(0) + [model.Cycle(0)] * 10, [(31, 0x02)])
+        self.assertEqual((before.windows[0].engine, before.windows[0].dispatch_cycle), (0, 32))
+        self.assertEqual((after.windows[0].engine, after.windows[0].dispatch_cycle), (1, 32))
+
+    def test_disabled_engine_finishes_its_window(self):
+        # Only engine 5 is enabled; it is disabled while it decodes window 0
+        cycles = paced_cycles(2, 64) + [model.Cycle(0)] * 2000
+        result = model.feed_windows(cycles, [(100, 0x00), (1500, 0x20)], enable=0x20)
+        first, second = result.windows
+        self.assertEqual((first.outcome, first.engine, first.dispatch_cycle), ("decided", 5, 32))
+        self.assertEqual((second.outcome, second.engine, second.dispatch_cycle), ("decided", 5, 1501))
+
+    def test_seven_engines_at_quarter_lane_rate(self):
+        capacity = 7 * 448 / 512
+        demand = 448 / 75
+        self.assertGreater(capacity, demand)
+        self.assertGreater(demand, 5.90)
+        result = model.feed_windows(paced_cycles(200, 75) + [model.Cycle(0)] * 1000, enable=0xF7)
+        self.assertEqual(outcomes_of(result.windows), {"decided": 200})
+        self.assertNotIn(3, [w.engine for w in result.windows])
+
+        # The backlog stays under one window
+        waits = [w.dispatch_cycle - (75 * w.q + 31) for w in result.windows]
+        self.assertLess(max(waits), 75)
+        span = result.windows[-1].dispatch_cycle - result.windows[0].dispatch_cycle
+        figure = 199 * 448 / span
+        progress("capacity %.3f, demand %.3f, decided %.3f per cycle" % (capacity, demand, figure))
+        self.assertAlmostEqual(figure, demand, delta=0.01)
+
+    def test_eight_engines_at_full_rate(self):
+        result = model.feed_windows(paced_cycles(216, 64) + [model.Cycle(0)] * 1000)
+        self.assertEqual(outcomes_of(result.windows), {"decided": 216})
+
+    def test_seven_engines_at_full_rate_overflow(self):
+        result = model.feed_windows(paced_cycles(216, 64) + [model.Cycle(0)] * 3000, enable=0xF7)
+        overflowed = [w.q for w in result.windows if w.outcome == "overflow"]
+        progress("%d of 216 windows discarded for overflow" % len(overflowed))
+        self.assertGreater(len(overflowed), 0)
+        self.assertEqual(result.input.discard_count, len(overflowed))
+        self.assertEqual(model.input_status(result.input),
+                         model.STATUS_DISCARDED | model.STATUS_DROPPED | model.STATUS_OVERFLOW)
+        decided = [w for w in result.windows if w.outcome == "decided"]
+        self.assertEqual(len(decided), 216 - len(overflowed))
+        self.assertNotIn(3, [w.engine for w in decided])
+
+    def run_disabled(self, enabled_window):
+        enabled_at = 64 * enabled_window
+        cycles = paced_cycles(enabled_window + 64, 64) + [model.Cycle(0)] * 3000
+        result = model.feed_windows(cycles, [(enabled_at, 0xFF)], enable=0x00)
+        windows = result.windows
+
+        # 32 windows wait and those after them find their slots taken
+        self.assertEqual([w.outcome for w in windows[:32]], ["decided"] * 32)
+        self.assertTrue(all(w.dispatch_cycle > enabled_at for w in windows[:32]))
+        self.assertEqual(outcomes_of(windows[32:enabled_window]), {"overflow": enabled_window - 32})
+        self.assertTrue(model.input_status(result.input) & model.STATUS_OVERFLOW)
+
+        # The waiting windows go out in order of q once the engines are enabled
+        cycles_of_dispatch = [w.dispatch_cycle for w in windows[:32]]
+        self.assertEqual(cycles_of_dispatch, sorted(cycles_of_dispatch))
+        self.assertEqual([w.engine for w in windows[:8]], list(range(8)))
+
+        # Discards go on after the enable, then stop for good
+        last = max(w.q for w in windows if w.outcome == "overflow")
+        self.assertTrue(all(w.outcome == "decided" for w in windows[last + 1:]))
+        progress("enabled at window %d: the last overflow starts %d cycles after the enable"
+                 % (enabled_window, 64 * last - enabled_at))
+        return 64 * last - enabled_at
+
+    def test_every_engine_disabled(self):
+        # Enabled as the input reaches the oldest waiting window's slot, the
+        # discards last until the backlog is read out, about 4 x 512 cycles
+        after = self.run_disabled(64)
+        self.assertGreater(after, 3 * 512)
+        self.assertLessEqual(after, 4 * 512 + 64)
+
+    def test_every_engine_disabled_mid_ring(self):
+        # Halfway round the ring, the input reaches the slots read out first
+        # after 16 windows, so the discards end sooner
+        after = self.run_disabled(48)
+        self.assertEqual(after, (63 - 48) * 64)
+        self.assertLess(after, 2 * 512)
+
+    def test_pause_at_full_rate(self):
+        # Disable every engine as window 10 starts and enable them as window 48
+        # starts, 52 windows at one per 64 cycles
+        for offset in (0, 16, 31):
+            changes = [(640 + offset, 0x00), (48 * 64 + offset, 0xFF)]
+            result = model.feed_windows(paced_cycles(52, 64) + [model.Cycle(0)] * 4000, changes)
+            windows = result.windows
+            waited = [w.q for w in windows if w.outcome == "decided" and w.dispatch_cycle > 48 * 64]
+            self.assertEqual(waited, list(range(10, 42)), offset)
+            self.assertEqual([w.q for w in windows if w.outcome == "overflow"], list(range(42, 52)), offset)
+            self.assertEqual(result.input.discard_count, 10)
+        progress("windows 10 to 41 waited and 42 to 51 were discarded")
+
+    def test_core_reset_keeps_enables(self):
+        cycles = paced_cycles(20, 64) + [model.Cycle(0, 0, 0, True)] * 16 + [model.Cycle(0)] * 8
+        cycles += paced_cycles(20, 64) + [model.Cycle(0)] * 1000
+        result = model.feed_windows(cycles, enable=0x7F)
+        first = result.windows[:20]
+        second = result.windows[20:]
+        self.assertEqual([w.q for w in second], list(range(20)))
+        self.assertTrue(all(w.epoch == 1 for w in second))
+        self.assertIn("lost", [w.outcome for w in first])
+        self.assertEqual(outcomes_of(second), {"decided": 20})
+        self.assertNotIn(7, [w.engine for w in result.windows if w.engine is not None])
+
+        # Waiting windows are lost as well as the one in the engine
+        cycles = paced_cycles(6, 64) + [model.Cycle(0, 0, 0, True)] * 16 + [model.Cycle(0)] * 600
+        result = model.feed_windows(cycles, enable=0x01)
+        self.assertEqual([w.outcome for w in result.windows], ["lost"] * 6)
+        self.assertEqual([w.engine for w in result.windows], [0] + [None] * 5)
+
+
 class ParameterSwaps(unittest.TestCase):
 
     def test_sets_by_window(self):
