@@ -150,3 +150,93 @@ test or run that covers it, and every named test or run has passed.
        clears the pending flag at once; ``SWAP_WINDOW`` is recorded at the
        first dispatch after it.
      - bench run ``test=swaps`` (swap with no traffic)
+
+Release 1.4 change
+------------------
+
+Before the change was built, the specification of ``ENGINE_ENABLE`` and
+``STATUS.OVERFLOW`` was read at its limits and mode changes: a write in the
+cycle of a dispatch and of a swap's completion, each reset alone and both,
+every engine disabled, and a ring full of waiting windows. Cases were worked
+through the RTL by hand and against the testbench's runs. The table gives
+what the reading found. Cases worked through without a fault were a write
+in the cycle of a dispatch or of a load's completion, a swap with disabled
+engines, both resets across a window in an engine, every engine disabled
+with the ring full, the flag's races with its clear, ``DISCARD_COUNT`` at
+saturation, and seven engines at one window every 76 and every 73 cycles.
+The late SRAM read (E7) was found by reasoning about the clock gates of
+release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - serious
+     - ``ENGINE_ENABLE`` reset by ``rst_n`` enabled a masked engine again
+       after every core reset, and the lowest-numbered engine takes the first
+       window, so a defective engine 0 decoded it before the host could write
+       the mask again.
+     - ``ENGINE_ENABLE`` is reset by the core half of the register bridge's
+       reset (``reg_rst_n``) alone. A write made while ``rst_n`` is low is
+       held and done in the first core cycles after it, before any window is
+       complete.
+     - bench run ``test=engine_registers`` (mask kept through ``rst_n``,
+       mask written in core reset)
+   * - E2
+     - minor
+     - After the ring has filled, window ``q`` finds the slot of window
+       ``q - 32`` still taken by the backlog, so discards can go on for up
+       to about ``ceil(32 / n) x 512`` cycles after the cause has gone, and
+       a host that read ``STATUS.OVERFLOW`` at once took the block for still
+       overloaded.
+     - The interface specification gives the recovery time and says when a
+       set ``OVERFLOW`` means an input rate too high.
+     - bench run ``test=enable_changes`` (32 waiting windows decided, the
+       later ones discarded)
+   * - E3
+     - minor
+     - Engines enabled together while windows wait all start from idle, and
+       the one whose bank is being written stalls once for up to a write
+       burst. The specification said that only malformed input could stall
+       an engine.
+     - The block specification names the case. The stall does not change
+       any decision.
+     - bench run ``test=enable_changes`` (every word bit-exact after the
+       enable)
+   * - E4
+     - minor
+     - The specification gave seven engines' window period and the grade's
+       quarter-lane period with wrong figures.
+     - 73.1 cycles for seven engines and 84.3 cycles for the grade's quarter
+       lane.
+     - bench run ``test=one_disabled`` (one window every 75 cycles, no
+       discard)
+   * - E5
+     - minor
+     - Older rules (the lowest-numbered ready engine takes a window, the
+       throughput of 7.0) did not say how the enables enter them.
+     - "the lowest-numbered enabled engine", and the throughput "with every
+       engine enabled".
+     - bench runs ``test=workload`` and ``test=full_rate_seven``
+   * - E6
+     - serious
+     - An address decode registered a cycle before the access, which only
+       the metal-only attempt needed, took the held address one cycle after
+       the request crossed into ``clk``, a margin that the crossing's
+       constraint does not hold.
+     - ``ENGINE_ENABLE`` is decoded at the access, like the other registers.
+     - bench run ``test=engine_registers``; crossing check at sign-off
+   * - E7
+     - serious
+     - With each SRAM's clock gated, the macro's output holds the last word
+       read, so a read of it one cycle late gave a stale word and no longer
+       an unknown value, and release 1.3 lost that detection.
+     - An assertion at each input and reorder bank's output register
+       requires a read of that bank in the cycle before each capture.
+     - every bench run; sign-off fault ``sram_late_read``

@@ -480,13 +480,15 @@ after the pin changes. The MLSE block interface gives every rule in section
      - applied alone
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - Resets the core and the tiles, parameter sets and tables included.
-       Windows in flight are lost, input beats are ignored and register
-       requests are held unserved until the core leaves reset.
+     - Resets the core and the tiles, parameter sets and tables included,
+       but keeps ``ENGINE_ENABLE``. Windows in flight are lost, input beats
+       are ignored and register requests are held unserved until the core
+       leaves reset.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
-     - Resets the register bridge. An access in progress is not acknowledged,
-       and the core keeps deciding.
+     - Resets the register bridge and sets every bit of ``ENGINE_ENABLE``.
+       An access in progress is not acknowledged, and the core keeps
+       deciding.
 
 At power-up you apply both, each for at least its minimum length. The
 interface sets no order between them, because each works alone. Input beats
@@ -496,6 +498,43 @@ each reset alone in mid-traffic and both together at their minimum lengths,
 and a four-state simulation of the routed top from an unknown start found
 every control output known in the 400 cycles after release
 (``r24_release_1_3``).
+
+Running on fewer engines
+------------------------
+
+From release 1.4, ``ENGINE_ENABLE`` (0x047) leaves engines out of dispatch,
+so that a block with a defective engine can still carry its quarter lane on
+the other seven. Bit ``n`` enables engine ``n``, the tile ``u_tile_n``. After
+``reg_rst_n`` every bit is set and the block works exactly as release 1.3.
+The MLSE block interface gives the rules in section "Engine enables".
+
+To run a block without engine ``n``:
+
+#. Hold ``rst_n`` low, with ``reg_rst_n`` released, and write
+   ``ENGINE_ENABLE`` with bit ``n`` clear. The request is held until the
+   core leaves reset and is then done in its first cycles, before any window
+   can be complete, so the engine never takes a window.
+#. Release ``rst_n``, load the parameter set and start the traffic.
+#. After any later ``reg_rst_n``, write the register again in the same way,
+   because that reset enables every engine. A core reset keeps it.
+
+Seven engines decide 7 x 448 / 512 = 6.125 symbols per cycle and take one
+window every 73.1 cycles, against one every 75.9 cycles that a quarter lane
+brings in the product and one every 84.3 cycles in the 1.25 GHz grade. The
+testbench left each engine out in turn at one window every 75 cycles and
+saw no discard, with 5.973 decided symbols per cycle, the input rate
+(``FIGURE decided_per_cycle_7_engines``, run ``r28_release_1_4``).
+
+A write under traffic takes effect between dispatches. An engine disabled
+while it decodes finishes its windows, whose words leave in window order,
+and no window in flight is lost. With fewer engines than the input rate
+needs, the ring fills and windows are discarded for overflow. You can tell
+those discards from a restarted feed by ``STATUS.OVERFLOW`` (bit 5), which
+only an overflow sets, where ``STATUS.DISCARDED`` and ``DISCARD_COUNT`` count
+both. After the ring has filled, discards can go on for up to about
+``ceil(32 / n) x 512`` cycles with ``n`` engines enabled, so clear
+``OVERFLOW`` after that time and read it again to see whether the input is
+still too fast.
 
 Scan
 ----

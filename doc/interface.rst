@@ -349,9 +349,9 @@ fills and windows are discarded for overflow.
 A ring that has filled, because the input ran faster than the enabled
 engines or because every engine was disabled, goes on discarding after the
 cause is gone. Window ``q`` needs the slot of window ``q - 32``, which holds
-the waiting window at the same depth of the backlog, so discards go on until
-the engines have read out the backlog: about ``ceil(32 / n) x 512`` cycles
-with ``n`` engines enabled, 2,048 with eight. ``STATUS.OVERFLOW`` shows an
+the waiting window at the same depth of the backlog, so discards can go on
+until the engines have read out the backlog: up to about
+``ceil(32 / n) x 512`` cycles with ``n`` engines enabled, 2,048 with eight. ``STATUS.OVERFLOW`` shows an
 input rate above what the enabled engines take only if it is set again after
 that time.
 

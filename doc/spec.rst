@@ -473,10 +473,11 @@ of its kind, rewires it and reroutes what it touched, and the ECO'd netlist
 must be proved equal to the changed RTL. The integration notes describe the
 flow and what it changes.
 
-The two requests below are rehearsals of that flow, one at each level. They
-are not changes of the block: the released RTL, the testbench and this
-specification stay as they are, and the changed RTL is kept with each request
-(``eco/NAME/``).
+The two requests below are rehearsals of that flow, one at each level, with
+the changed RTL kept with each request (``eco/NAME/``). The tile's is not a
+change of the block. The top's was written against release 1.3's register
+file, and release 1.4 took its flag into the released RTL, so its request
+builds only from release 1.3's commit.
 
 Release 1.4's change, ``ENGINE_ENABLE`` and ``STATUS.OVERFLOW``, was first
 written as the request ``engine_mask`` on release 1.3's routed top. Its
@@ -485,7 +486,7 @@ the dispatch logic's ready terms, whose paths keep 66 to 97 ps of slack in
 the product, and the nearest spare group lies 16 um from that logic, so one
 spare gate there costs about 90 ps and the groups of the other engines lie
 35 to 76 um away (run ``r27_engine_mask_metal_only``, whose request is kept
-in its commit). Release 1.4 is therefore an all-layer build of the changed
+in commit ``79d84bc``). Release 1.4 is therefore an all-layer build of the changed
 RTL in both grades, and ``STATUS.OVERFLOW``, which the top's rehearsal
 added, is part of it as the interface specification defines it (section
 "Status flags").

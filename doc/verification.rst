@@ -36,8 +36,14 @@ changes a decision that is read at that step. The tails were found by a
 search with the model at depth 40, so you must search again when the depth
 changes.
 
-Ring overflow is not modelled, because it depends on when the engines read
-the ring. The testbench checks it by the discard count and by the windows
+The model's feed model (``feed_windows``) adds the ring, the engines and
+``ENGINE_ENABLE``, with cycles only within a few of the RTL's, so it judges
+which engine takes a window and which windows are discarded for overflow,
+not the cycles. Its tests check the dispatch rule, the enables through both
+resets, the status flags with their clears, and seven engines at one window
+every 75 and every 64 cycles; each of 19 deliberately wrong versions of the
+model failed at least one of them. The testbench does not read this model.
+It checks overflow by the discard count, ``STATUS.OVERFLOW`` and the windows
 missing from the output.
 
 Testbench runs
@@ -96,6 +102,38 @@ run has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``.
      - swaps committed at random points of bursty traffic, then a bisection
        for the first window offset after ``COMMIT`` that takes the new bank,
        repeated at two offsets either side
+   * - ``test=one_disabled``
+     - each engine left out in turn at one window every 75 cycles, with no
+       discard allowed; prints ``FIGURE decided_per_cycle_7_engines``, the
+       lowest of the eight, over 16 input periods each
+   * - ``test=enable_changes``
+     - every engine disabled while each decodes and enabled again, with 32
+       windows waiting and the later ones discarded; a bisection for the
+       window offset at which a write that disables the only enabled engine
+       meets its dispatch; a swap with engine 2 disabled and that engine
+       alone on the new set; a ``COMMIT`` with every engine disabled
+   * - ``test=full_rate_seven``
+     - engine 3 left out at one window every 64 cycles: 6.10 to 6.15
+       decided symbols per cycle, overflow discards, and ``STATUS.OVERFLOW``
+       with the counters
+   * - ``test=engine_registers``
+     - reset values, the bits that ``ENGINE_ENABLE`` keeps, each reset's
+       effect on it and on ``STATUS.OVERFLOW``, ``OVERFLOW`` set by an
+       overflow and not by restarts, write 1 to clear alone and against an
+       overflow in the same cycle (bisected), and a mask written while
+       ``rst_n`` is low
+
+The last four runs came with release 1.4 and each runs alone. Sign-off takes
+at most twelve runs, so in the design files each follows a released run
+after both resets, given by ``+then=NAME``: ``test=bursts`` is followed by
+``full_rate_seven``, ``test=swaps`` by ``enable_changes``, ``test=ties`` by
+``one_disabled`` and ``test=registers`` by ``engine_registers``. The
+released runs keep every stimulus and check of release 1.3. The one changed
+line of the testbench gives the status model bit 5, set by a window
+discarded for overflow, where release 1.3 expected 0. Where a restarted
+window may also have overflowed, the released runs already leave
+``STATUS.DROPPED`` open, and ``OVERFLOW`` is then left open too unless
+another overflow has set it.
 
 The handover swaps in ``test=swaps`` take each engine in turn. Windows go
 to the engines below it, then, 96 cycles later, the handover window goes to
@@ -280,10 +318,12 @@ SRAM clock gates
 Each SRAM is clocked through its own clock gate on its enable. The macro's
 model gives an unknown output after a clock edge with the enable low, which
 let the bench catch a read of the output one cycle late; with the clock
-stopped, that edge never comes and the output holds the last word read. The
-bench still checks every word, so such a read of stale data would show as a
-wrong word if it reached the output, but it no longer shows as an unknown
-value at once. The registers that now load only with their valid are read
+stopped, that edge never comes and the output holds the last word read.
+From release 1.4 an assertion at each bank's output register requires a
+read of that bank in the cycle before every capture, in every run. With the
+input banks' capture moved one cycle late (the sign-off fault
+``tests/faults/sram_late_read.patch``), the simulator stopped
+``test=workload`` on the assertion at the first capture. The registers that now load only with their valid are read
 only with that valid, so the ports see the same values in every cycle; the
 bench passed bit-exact on the RTL and on both netlists of both levels
 (``r24_release_1_3``).

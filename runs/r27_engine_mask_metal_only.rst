@@ -157,5 +157,9 @@ room by the all-layer build, would.
 
 Not run: sign-off of any ECO'd top, its bench and DRC, and the mask list from
 its GDS, since no attempt met timing. The request, its split and the
-mapping hints stay in the repository (``eco/engine_mask/``), so that the next
-metal-only change can use them.
+mapping hints were committed as ``eco/engine_mask/`` in commit ``79d84bc``,
+and the flow's support for them (register-load splits, one-cell merges,
+``near`` and ``together`` cell keys, timing through named pins) stays in the
+repository. The request itself was dropped once the released RTL and
+testbench took the change, because its RTL was this run's registered-decode
+version; check out that commit to repeat the attempts.
