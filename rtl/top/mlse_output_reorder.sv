@@ -123,8 +123,12 @@ module mlse_output_reorder (
     // The bank's clock stops between accesses, so its output holds the last
     // word read, and a capture a cycle late would take that word rather than
     // an unknown value. Take the output only in the cycle after a read of
-    // this bank.
-    assert property (@(posedge clk) rst_n !== 1'b1 || read_take !== 1'b1 || $past(ram_ce[b] && !ram_we[b]) === 1'b1)
+    // this bank. The check waits for the reset copy to have been high for
+    // five cycles, because from a random start it can be high before the
+    // reset has reached the bank's pipeline.
+    assert property (@(posedge clk) !(rst_n === 1'b1 && $past(rst_n) === 1'b1 && $past(rst_n, 2) === 1'b1
+                                      && $past(rst_n, 3) === 1'b1 && $past(rst_n, 4) === 1'b1)
+                                    || read_take !== 1'b1 || $past(ram_ce[b] && !ram_we[b]) === 1'b1)
       else $error("reorder bank %0d: read data taken in a cycle that no read made valid", b);
 
     mlse_clock_gate u_write_gate (
