@@ -1077,15 +1077,18 @@
       fail("bench fault: the model kept ENGINE_ENABLE through reg_rst_n");
     check_status_and_enables();
 
-    phase("a swap with a refused COMMIT sets STATUS bits 1 and 4");
+    phase("a swap with a refused COMMIT sets STATUS bits 1 and 4; other writes while it is pending are not refused");
     set_enables(ALL_ENGINES);
     commit();
     reg_write_raw(ADDR_COMMIT, 32'h0);
+    set_enables(ALL_ENGINES);
+    reg_write_raw(ADDR_STATUS, 32'h0);
     reg_read(ADDR_STATUS, status);
     if (!status[PENDING])
       fail("STATUS.PENDING cleared before the refused COMMIT could be confirmed");
     refusal_model += 1;
     refused_model = 1'b1;
+    expect_read(ADDR_REFUSAL_COUNT, refusal_model, "REFUSAL_COUNT after writes to ENGINE_ENABLE and STATUS with a swap pending");
     wait_loaded();
     first = next_q;
     push_window(17);
