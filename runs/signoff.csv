@@ -26,30 +26,32 @@ mlse_tile_1250,synth_cells,17595
 mlse_tile_1250,timed_endpoints,17610
 mlse_tile_1250,wire_length_um,105764
 mlse_top,bench_decided_per_cycle,7
-mlse_top,cell_area_um2,6375.79
+mlse_top,bench_decided_per_cycle_7_engines,5.973
+mlse_top,cell_area_um2,6431.78
 mlse_top,core_area_um2,82081.2
 mlse_top,die_area_um2,83344.6
 mlse_top,excepted_endpoints,2028
 mlse_top,exceptions,18
-mlse_top,hold_slack_ns,0.00705
+mlse_top,hold_slack_ns,0.0072
 mlse_top,max_delays_ns,0.889
 mlse_top,period_ns,0.889
-mlse_top,power_mw,117.756
-mlse_top,setup_slack_ns,0.028134
-mlse_top,synth_cells,25468
-mlse_top,timed_endpoints,42242
-mlse_top,wire_length_um,534723
+mlse_top,power_mw,117.628
+mlse_top,setup_slack_ns,0.028724
+mlse_top,synth_cells,25545
+mlse_top,timed_endpoints,42278
+mlse_top,wire_length_um,528065
 mlse_top_1250,bench_decided_per_cycle,7
-mlse_top_1250,cell_area_um2,6640.67
+mlse_top_1250,bench_decided_per_cycle_7_engines,5.973
+mlse_top_1250,cell_area_um2,6608.22
 mlse_top_1250,core_area_um2,82081.2
 mlse_top_1250,die_area_um2,83344.6
 mlse_top_1250,excepted_endpoints,2028
 mlse_top_1250,exceptions,18
-mlse_top_1250,hold_slack_ns,0.007795
+mlse_top_1250,hold_slack_ns,0.006284
 mlse_top_1250,max_delays_ns,0.8
 mlse_top_1250,period_ns,0.8
-mlse_top_1250,power_mw,133.429
-mlse_top_1250,setup_slack_ns,0.003331
-mlse_top_1250,synth_cells,25725
-mlse_top_1250,timed_endpoints,42242
-mlse_top_1250,wire_length_um,528396
+mlse_top_1250,power_mw,133.287
+mlse_top_1250,setup_slack_ns,0.026995
+mlse_top_1250,synth_cells,25669
+mlse_top_1250,timed_endpoints,42278
+mlse_top_1250,wire_length_um,539782
