@@ -30,7 +30,7 @@ mlse_top,bench_decided_per_cycle_7_engines,5.973
 mlse_top,cell_area_um2,6431.78
 mlse_top,core_area_um2,82081.2
 mlse_top,die_area_um2,83344.6
-mlse_top,excepted_endpoints,2028
+mlse_top,excepted_endpoints,2064
 mlse_top,exceptions,18
 mlse_top,hold_slack_ns,0.0072
 mlse_top,max_delays_ns,0.889
@@ -45,7 +45,7 @@ mlse_top_1250,bench_decided_per_cycle_7_engines,5.973
 mlse_top_1250,cell_area_um2,6608.22
 mlse_top_1250,core_area_um2,82081.2
 mlse_top_1250,die_area_um2,83344.6
-mlse_top_1250,excepted_endpoints,2028
+mlse_top_1250,excepted_endpoints,2064
 mlse_top_1250,exceptions,18
 mlse_top_1250,hold_slack_ns,0.006284
 mlse_top_1250,max_delays_ns,0.8
