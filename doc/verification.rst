@@ -157,11 +157,11 @@ margin each way.
 
 The same runs are started in both simulators by
 ``make -f tools/sim.mk bench``, which also runs ``test=resets`` from three
-random start states. In the sign-off bench check the twelve runs took
-12.9 s together in Verilator, on a machine with a load average of about 7.
-``test=swap_timing`` is the longest run at 2.8 s, and ``test=swaps`` takes
-2.0 s, of which the handover swaps take 1.1 s (12,600 cycles). Before the
-handover swaps, the twelve runs took 12.2 s at a load average of about 10.
+random start states. In the sign-off bench check of release 1.4's RTL the
+twelve entries, four of them with a run of release 1.4 behind them, took
+26.9 s together in Verilator at a load average of about 12. ``test=swaps``
+with ``enable_changes`` behind it is the longest at 6.0 s (40,400 ns), then
+``test=swap_timing`` at 4.4 s. In release 1.3 the twelve runs took 12.9 s.
 
 The 1.25 GHz grade's sign-off runs the same twelve runs with the clocks of
 its period (``+period_ns=0.8`` on every run, from the grade's design files,
@@ -175,9 +175,11 @@ Mutants and coverage
 --------------------
 
 The mutant and coverage figures come from the full sign-off runs of release
-1.3's RTL at both levels (``r22_power_recovery``); ``make ci`` gave the same
-on the release commit, where the top's mutant check took 1,621 s under
-load. A mutant that hangs the bench counts as caught. Release 1.2 caught 28
+1.4 at both levels (``r28_release_1_4``). The top's default draw left the
+same survivors as release 1.3's, with the four new runs in the bench, and
+the top's branch coverage rose from 98.4% to 98.5% (324 of 329).
+A sign-off run of the top's function groups on release 1.4's RTL took
+1,630 s for its mutant check under load. A mutant that hangs the bench counts as caught. Release 1.2 caught 28
 of 30 at the top: the clock gates of release 1.3 made one more mutant
 equivalent at the ports (top 12 below).
 
@@ -193,7 +195,7 @@ equivalent at the ports (top 12 below).
      - 27 of 30 (bar 26)
      - 19 of 20 (bar 14)
      - 98.7%
-     - 98.4%
+     - 98.5%
    * - ``mlse_tile``
      - 28 of 30 (bar 26)
      - 20 of 20 (bar 14)
@@ -274,6 +276,63 @@ the ports under the interface rules:
 Coverage left out the feed channel's dispatch in the cycle that a window
 retires, the register bridge's default branch and the counters' saturation
 at 0xFFFF, which no run reaches.
+
+The default draw of release 1.4's top holds no mutant in the logic that the
+release added. Review draws with ``--seed`` (``signoff run
+signoff/mlse_top.toml --only mutants --seed N``) were run on release 1.4's
+RTL and testbench. Seed 11 drew the write decode of ``ENGINE_ENABLE``
+(mutant 104, the condition of its load inverted), which ``test=workload``
+caught, because every engine is then masked from the first window. Seed 12
+drew no mutant of the new logic, and its survivor 11, the refusal term's
+address terms stuck at 1, showed that no run wrote another register while a
+swap was pending; ``test=engine_registers`` now does, and the mutant made by
+hand fails it in the simulator. Seed 21 drew ``STATUS.OVERFLOW``'s flag
+inverted (mutant 17), which ``test=random`` caught. Seed 22 drew no mutant
+of the new logic. Seeds 11, 12 and 22 passed their bars (seed 11: 26 of 30
+and 19 of 20; seed 12: 29 of 30 and 19 of 20, before the new test; seed
+22: 27 of 30 and 19 of 20). Seed 21 did not: it caught 25 of 30 over all modules,
+under the bar of 26, and 19 of 20 in control logic. Four of its five
+survivors over all modules lie in the best-state search and the survivor
+memory of tiles 1 and 4. The survivors of these review draws were not analysed further, and no
+better test was written for them within release 1.4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw and number
+     - mutant
+   * - seed 11, 5
+     - tile 5's reset term of the enable of table bank 1's entry 59 stuck at 0
+   * - seed 11, 11
+     - bit 0 of one group's best-state index stuck at 1 in tile 1
+   * - seed 11, 17
+     - the field model's reset stuck inactive for its table-valid flag
+   * - seed 11, 22
+     - the reset value of tile 6's decision-valid flag stuck at 1
+   * - seed 11, 108 (control)
+     - bit 2 of the reset value of tile 3's feed step counter inverted
+   * - seed 12, 102 (control)
+     - the output hold-off counter's zero test stuck at 1 in tile 3
+   * - seed 21, 2
+     - bit 5 of a metric operand of a best-state pair stuck at 1 in tile 1
+   * - seed 21, 4
+     - bit 3 of the best-state group's column select inverted in tile 4
+   * - seed 21, 14
+     - bit 3 of the field model's square operand stuck at 1
+   * - seed 21, 28
+     - bit 2 of a survivor column select stuck at 0 in tile 1
+   * - seed 21, 29
+     - one best-state comparison inverted in tile 1
+   * - seed 21, 97 (control)
+     - bit 3 of the output release delay's reload value inverted
+   * - seed 22, 1
+     - lane 4's window-open flag stuck at 1
+   * - seed 22, 3
+     - bit 2 of the ring index stuck at 0 where a restart frees its slot
+   * - seed 22, 4
+     - one best-state index term stuck at 1 in tile 0
+   * - seed 22, 111 (control)
+     - one record-valid condition stuck at 0 in lane 2
 
 ECO rehearsals
 --------------
