@@ -11,10 +11,12 @@ scan ports to the chip's test controller. The ports and registers are
 specified in the MLSE block interface, and the algorithm, floorplan and
 clocking in the MLSE block specification.
 
-The measured figures come from the signed-off layouts of both levels of
-release 1.3 in run ``r24_release_1_3``, which ``runs/`` describes. Every table
-names its run, so that its figures can be replaced from a later rebuild, and
-a figure that an earlier run measured names that run.
+The measured figures come from the layouts of both levels of release 1.4
+and their sign-off runs in run ``r28_release_1_4``, which ``runs/``
+describes. The tile of release 1.4 is release 1.3's, byte for byte, and the
+top is new in every layer. Every table names its run, so that its figures
+can be replaced from a later rebuild, and a figure that an earlier run
+measured names that run.
 
 Hand-off views
 --------------
@@ -72,35 +74,35 @@ the ``func`` mode at SS.
      - run
    * - repair: buffers added, cells resized, nets rerouted
      - none
-     - 110, 12, 218
+     - 99, 5, 202
      - none
-     - 253, 4 (and 2 cells moved in each mode), 417
-     - ``r24_release_1_3``
+     - 201, 6, 343
+     - ``r28_release_1_4``
    * - worst hold before and after the repair (ps)
      - +17.4, +17.4
-     - -4.9, +9.5
+     - 0.0, +10.0
      - +19.6, +19.6
-     - -3.8, +9.4
-     - ``r24_release_1_3``
+     - +3.0, +9.4
+     - ``r28_release_1_4``
    * - recovery: gates taken to RVT
      - 617
-     - 1,884
+     - 1,579
      - 657
-     - none
-     - ``r24_release_1_3``
+     - 2,440
+     - ``r28_release_1_4``
    * - setup before and after the recovery (ps)
      - +32.5, +28.1
-     - +31.2, +20.3
+     - +44.9, +20.2
      - +21.5, +21.5
-     - +9.4, +9.4
-     - ``r24_release_1_3``
+     - +22.8, +20.1
+     - ``r28_release_1_4``
 
-Of the top's buffers, 88 give the paths from the input ports 10 ps of hold
-beyond the margin, 80 of them on the sample input, because flat timing
-reads those paths lower than the top alone. The grade's top starts under
-the recovery's margin, and every swap that the recovery tried touched a path
-under it, so it keeps all its cells. The stages are described in
-``r08_eco_stage`` and ``r22_power_recovery``.
+The repair figures add up both modes. Of the top's 99 buffers, 92 give the
+paths from the input ports 10 ps of hold beyond the margin, 90 of them on
+the sample input, because flat timing reads those paths lower than the top
+alone. Both tops start above the recovery's margin of 20 ps and come out
+just above it. The stages are described in ``r08_eco_stage`` and
+``r22_power_recovery``.
 
 Outline and pins
 ----------------
@@ -118,19 +120,19 @@ and the tiles and SRAMs are fixed macros inside the core.
      - run
    * - die
      - 240.408 x 346.680 um (83,345 um2)
-     - ``r24_release_1_3``
+     - ``r28_release_1_4``
    * - core
      - 238.248 x 344.520 um
-     - ``r24_release_1_3``
+     - ``r28_release_1_4``
    * - channels between tiles
      - 9.94 um
-     - ``r24_release_1_3``
+     - ``r28_release_1_4``
    * - placed cells
-     - 36,196 in the top and 20,503 in each tile, 200,220 in all
-     - ``r24_release_1_3``
+     - 36,877 in the top and 20,503 in each tile, 200,901 in all
+     - ``r28_release_1_4``
    * - logic cells of both levels, buffers and ties aside
-     - 164,782
-     - ``r24_release_1_3``
+     - 164,859
+     - ``r28_release_1_4``
 
 Pins sit on three edges. The sample input enters through the middle channel
 of the west tile column and the decision output leaves through the middle
@@ -152,22 +154,22 @@ change with a rebuild. Take the exact places from the hand-off LEF.
      - ``in_valid``, ``in_start``, ``in_data``
      - M4 and M6
      - y 168.85 to 177.71
-     - ``r24_release_1_3``
+     - ``r28_release_1_4``
    * - east
      - ``out_valid``, ``out_data``, ``out_window``, ``out_word``
      - M4 and M6
-     - y 173.58 to 177.71
-     - ``r24_release_1_3``
+     - y 168.85 to 177.71
+     - ``r28_release_1_4``
    * - south
      - ``reg_clk``, ``reg_rst_n`` and the other ``reg_`` ports
      - M5
      - x 80.27 to 120.11
-     - ``r24_release_1_3``
+     - ``r28_release_1_4``
    * - south
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - M5
      - x 120.20 to 160.14
-     - ``r24_release_1_3``
+     - ``r28_release_1_4``
 
 Every layer from M1 to M9 is used over the outline: signals up to M7 in the
 spine, the M7 supply taps over the tiles, and the M8 and M9 mesh everywhere.
@@ -197,13 +199,13 @@ describes the grid in section "Top floorplan".
      - 1.6 um
      - 10 um
      - x 7.08 and 2.08
-     - ``r24_release_1_3``
+     - ``r28_release_1_4``
    * - M8
      - horizontal
      - 1.6 um
      - 10 um
      - y 7.08 and 2.08
-     - ``r24_release_1_3``
+     - ``r28_release_1_4``
 
 Sign-off judged the static drop with bumps of each rail on a 50 um pitch,
 ``VDD`` and ``VSS`` alternating on 25 um sites like a checkerboard, each bump
@@ -222,13 +224,13 @@ writes the feed points from the grid database).
      - run
    * - bump pads over the block
      - 59 ``VDD``, 58 ``VSS``
-     - ``r24_release_1_3``
+     - ``r28_release_1_4``
    * - feed points on M9
      - 376 ``VDD``, 344 ``VSS``
-     - ``r24_release_1_3``
+     - ``r28_release_1_4``
    * - power on the sustained workload, TT, glitches left out
-     - 117.76 mW, each tile at 11.37 mW
-     - ``r24_release_1_3``
+     - 117.63 mW, each tile at 11.37 mW
+     - ``r28_release_1_4``
 
 Each SRAM is clocked through a clock gate on its enable, so that it sees a
 clock edge only in the cycles that access it. With its clock stopped, a gated
@@ -258,16 +260,16 @@ of the two levels add. The figures are static drops at 0.70 V, with each
      - run
    * - ``VDD``
      - 0.08%
-     - 0.74% (5.2 mV)
-     - 0.82%
-     - 2.18%
-     - ``r24_release_1_3``
+     - 0.63% (4.4 mV)
+     - 0.71%
+     - 2.29%
+     - ``r28_release_1_4``
    * - ``VSS``
      - 0.07%
-     - 0.76% (5.3 mV)
-     - 0.83%
-     - 2.17%
-     - ``r24_release_1_3``
+     - 0.62% (4.4 mV)
+     - 0.69%
+     - 2.31%
+     - ``r28_release_1_4``
 
 Clocks
 ------
@@ -297,43 +299,43 @@ In the ``shift`` mode the registers at the scan ports count too.
      - run
    * - ``clk``
      - SS
-     - 421.8
-     - 12.0
-     - 12.0
-     - ``r24_release_1_3``
+     - 414.7
+     - 25.3
+     - 29.5
+     - ``r28_release_1_4``
    * - ``clk``
      - TT
-     - 314.8
-     - 6.2
-     - 8.3
-     - ``r24_release_1_3``
+     - 308.8
+     - 19.1
+     - 21.2
+     - ``r28_release_1_4``
    * - ``clk``
      - FF
-     - 253.4
-     - 8.7
-     - 8.7
-     - ``r24_release_1_3``
+     - 248.2
+     - 16.0
+     - 16.9
+     - ``r28_release_1_4``
    * - ``reg_clk``
      - SS
-     - 103.3
-     - 5.1
-     - 5.1
-     - ``r24_release_1_3``
+     - 106.9
+     - 1.3
+     - 1.3
+     - ``r28_release_1_4``
    * - ``reg_clk``
      - TT
-     - 77.5
-     - 5.7
-     - 5.7
-     - ``r24_release_1_3``
+     - 81.0
+     - 1.2
+     - 1.2
+     - ``r28_release_1_4``
    * - ``reg_clk``
      - FF
-     - 63.5
-     - 5.8
-     - 5.8
-     - ``r24_release_1_3``
+     - 67.0
+     - 1.2
+     - 1.2
+     - ``r28_release_1_4``
 
 The skew and slew below are read at the clock pins of the top's own
-registers, 9,831 on ``clk`` and 74 on ``reg_clk``, with no derate. The tiles'
+registers, 9,840 on ``clk`` and 74 on ``reg_clk``, with no derate. The tiles'
 registers are not among them, and the tile's own figures are given under
 "Tile abstract".
 
@@ -345,25 +347,25 @@ registers are not among them, and the tile's own figures are given under
      - ``reg_clk``
      - run
    * - skew over all registers, SS
-     - 43.6 ps
-     - 9.4 ps
-     - ``r24_release_1_3``
+     - 57.7 ps
+     - 2.3 ps
+     - ``r28_release_1_4``
    * - skew over all registers, TT
-     - 36.2 ps
-     - 10.2 ps
-     - ``r24_release_1_3``
+     - 48.3 ps
+     - 2.3 ps
+     - ``r28_release_1_4``
    * - skew over all registers, FF
-     - 34.0 ps
-     - 10.2 ps
-     - ``r24_release_1_3``
+     - 42.9 ps
+     - 2.3 ps
+     - ``r28_release_1_4``
    * - worst slew at a register clock pin, SS
-     - 41.9 ps
-     - 35.8 ps
-     - ``r24_release_1_3``
+     - 39.7 ps
+     - 32.6 ps
+     - ``r28_release_1_4``
    * - worst slew at a register clock pin, TT (limit 60 ps)
-     - 33.9 ps
-     - 29.5 ps
-     - ``r24_release_1_3``
+     - 31.9 ps
+     - 27.1 ps
+     - ``r28_release_1_4``
 
 Balance your tree to the block's registers, not to its clock pin. Take
 ``clk`` as a sink that is early by the mean insertion delay of each corner,
@@ -436,7 +438,7 @@ a ``BUFx4_ASAP7_75t_R`` and every output loaded with 10 fF. Figures are in ps.
 The register port has its own clock. Its ports are timed only against
 ``reg_clk``, and the crossings between the two clocks are inside the register
 bridge, bounded by one core period. Sign-off's ``sdc`` and ``slack`` checks
-passed on these budgets in ``r24_release_1_3``. The worst slacks that the
+passed on these budgets in ``r28_release_1_4``. The worst slacks that the
 block leaves on them in the ``func`` mode are below, in ps.
 
 .. list-table::
@@ -447,21 +449,21 @@ block leaves on them in the ``func`` mode are below, in ps.
      - worst hold slack
      - run
    * - ``in_data``
-     - 167.2 (``in_data[65]``, SS)
-     - 21.3 (``in_data[52]``, FF)
-     - ``r24_release_1_3``
+     - 190.6 (``in_data[3]``, SS)
+     - 10.7 (``in_data[14]``, FF)
+     - ``r28_release_1_4``
    * - ``out_valid``, ``out_data``, ``out_window``, ``out_word``
-     - 122.9 (``out_data[1]``, SS)
-     - 106.4 (``out_data[2]``, FF)
-     - ``r24_release_1_3``
+     - 86.1 (``out_data[30]``, SS)
+     - 92.7 (``out_data[14]``, FF)
+     - ``r28_release_1_4``
    * - ``reg_ack``, ``reg_rdata``
-     - 1,604.1 (``reg_rdata[26]``, SS)
-     - 76.3 (``reg_rdata[16]``, FF)
-     - ``r24_release_1_3``
+     - 1,697.1 (``reg_rdata[25]``, SS)
+     - 88.7 (``reg_rdata[27]``, FF)
+     - ``r28_release_1_4``
    * - ``scan_out``, at most 889 from the last flop
-     - 175.2 (``scan_out[15]``, SS)
+     - 172.1 (``scan_out[15]``, SS)
      - not timed
-     - ``r24_release_1_3``
+     - ``r28_release_1_4``
 
 Resets
 ------
@@ -497,7 +499,7 @@ request is served once both domains are out of reset. The testbench runs
 each reset alone in mid-traffic and both together at their minimum lengths,
 and a four-state simulation of the routed top from an unknown start found
 every control output known in the 400 cycles after release
-(``r24_release_1_3``).
+(``r28_release_1_4``).
 
 Running on fewer engines
 ------------------------
@@ -548,7 +550,7 @@ the shift period. In the ``func`` mode it must stay at 0. Chains never mix
 interface assigns the chains in section "Scan".
 
 Some chains come out inverted, counted from ``scan_in`` to ``scan_out``. The
-longest chain takes 2,455 shift cycles to load (12.3 us at 200 MHz).
+longest chain takes 2,454 shift cycles to load (12.3 us at 200 MHz).
 
 .. list-table::
    :header-rows: 1
@@ -562,27 +564,27 @@ longest chain takes 2,455 shift cycles to load (12.3 us at 200 MHz).
      - first chain of ``u_tile_n``, n = chain / 2
      - 2,145
      - inverted
-     - ``r24_release_1_3``
+     - ``r28_release_1_4``
    * - odd, 1 to 15
      - second chain of ``u_tile_n``, n = (chain - 1) / 2
      - 2,146
      - true
-     - ``r24_release_1_3``
-   * - 16
+     - ``r28_release_1_4``
+   * - 16, 19
      - the top's ``clk`` registers
-     - 2,455
-     - inverted
-     - ``r24_release_1_3``
-   * - 17, 18, 19
-     - the top's ``clk`` registers
-     - 2,438, 2,438 and 2,440
+     - 2,454 and 2,442
      - true
-     - ``r24_release_1_3``
+     - ``r28_release_1_4``
+   * - 17, 18
+     - the top's ``clk`` registers
+     - 2,441 and 2,443
+     - inverted
+     - ``r28_release_1_4``
    * - 20
      - the top's ``reg_clk`` registers
      - 74
      - true
-     - ``r24_release_1_3``
+     - ``r28_release_1_4``
 
 The chains are stitched by location after a first global placement
 (``flow/common/scan_stitch.tcl``, called from each level's
@@ -593,8 +595,8 @@ as the connections of the routed netlists, so for test patterns you read it
 from the routed top netlist with the tile's routed netlist.
 ``scripts/scan_chains.py`` traces every chain through both and prints its
 length and polarity, which gives the table above. A scan shift simulation of
-the routed top with its tiles shifted 2,967 cycles and compared at least 512
-bits on every chain (``r24_release_1_3``).
+the routed top with its tiles shifted 2,966 cycles and compared at least 512
+bits on every chain (``r28_release_1_4``).
 
 Tile abstract
 -------------
@@ -602,12 +604,12 @@ Tile abstract
 You can also place ``mlse_tile`` on its own, as the top does. Its interface
 is given in the MLSE block interface, section "Tile interface", and its
 floorplan in the MLSE block specification, section "Tile floorplan". The die
-is 78.62 x 78.62 um (``r24_release_1_3``). The abstract blocks M1 to M6
+is 78.62 x 78.62 um (``r28_release_1_4``). The abstract blocks M1 to M6
 over the whole outline, so only M7 and above are free over it.
 
 Every signal pin is on the east edge on M4. Each span below runs from the
 lower edge of its lowest pin shape to the upper edge of its highest, in um
-from the tile's south edge, in the R0 orientation (``r24_release_1_3``).
+from the tile's south edge, in the R0 orientation (``r28_release_1_4``).
 
 .. list-table::
    :header-rows: 1
@@ -625,7 +627,7 @@ from the tile's south edge, in the R0 orientation (``r24_release_1_3``).
 The supply pins are the tile's M6 straps, 28 of ``VDD`` and 29 of ``VSS``,
 0.288 um wide and 2.7 um apart on each rail, running from x 1.08 to 77.49 um.
 The centre of the first ``VDD`` strap is at y 1.98 um and that of the first
-``VSS`` strap at y 1.59 um (``r24_release_1_3``). Tap every strap from M7 at
+``VSS`` strap at y 1.59 um (``r28_release_1_4``). Tap every strap from M7 at
 most 20 um apart, because the drop along a strap between taps is counted at
 neither level. The top taps them every 10.08 um.
 
@@ -674,28 +676,28 @@ insertion delay and the port registers' figures are the same in both modes.
      - 208.1
      - 9.2
      - 163.3 to 198.1
-     - ``r24_release_1_3``
+     - ``r28_release_1_4``
    * - TT
      - 149.7
      - 6.8
      - 122.6 to 147.3
-     - ``r24_release_1_3``
+     - ``r28_release_1_4``
    * - FF
      - 117.0
      - 5.2
      - 98.8 to 117.6
-     - ``r24_release_1_3``
+     - ``r28_release_1_4``
 
 Register skew is 22.1 ps at SS, and the tile's static drop is 0.08% with the
 supply ideal on its M6 pins. The worst clock slew is 29.9 ps at a register
 clock pin at TT, and 50.8 ps over every pin of the tree at SS (at
-``clkbuf_0_clk/A``), against the 60 ps limit (``r24_release_1_3``).
+``clkbuf_0_clk/A``), against the 60 ps limit (``r28_release_1_4``).
 
 The top is timed on these views, and flat timing across both levels with
 each tile's routed netlist and parasitics confirms them. Both columns below
 use the layout flow's extraction. Sign-off, on the tile's views with its own
-extraction, reads setup +28.1 ps at SS and hold +7.0 ps at FF in ``func``
-(``r24_release_1_3``).
+extraction, reads setup +28.7 ps at SS and hold +7.2 ps at FF in ``func``
+(``r28_release_1_4``).
 
 .. list-table::
    :header-rows: 1
@@ -705,17 +707,17 @@ extraction, reads setup +28.1 ps at SS and hold +7.0 ps at FF in ``func``
      - on the tile's views
      - run
    * - setup WNS, ``func``, SS
-     - 20.3
-     - 20.3
-     - ``r24_release_1_3``
+     - 20.2
+     - 20.2
+     - ``r28_release_1_4``
    * - hold WNS, ``func``, FF
      - 9.0
-     - 9.5
-     - ``r24_release_1_3``
+     - 10.0
+     - ``r28_release_1_4``
    * - hold into the tiles, ``func``, FF
-     - 51.1
-     - 20.4
-     - ``r24_release_1_3``
+     - 41.1
+     - 22.4
+     - ``r28_release_1_4``
 
 The 1.25 GHz speed grade
 ------------------------
@@ -766,16 +768,16 @@ view from that grade's hand-off folder and never mix them: the timing views,
 netlists and SPEF of one grade do not describe the other, and the grade's scan
 chains are those of its own routed netlists, which differ from the table under
 "Scan". In the grade the even chains 0 to 14 hold 2,147 flops and come out
-inverted, the odd chains 1 to 15 hold 2,144 and come out true, chain 16 holds
-2,452 and comes out true, chain 17 holds 2,437 and comes out inverted, chains
-18 and 19 hold 2,440 and 2,442 and come out true, and chain 20 holds 74 and
-comes out true (``r24_release_1_3``). The grade's pins stand in the same
-channels but not in the same places (its east pins span y 168.85 to 177.71),
-so take them from its own LEF. Each folder's stand-alone constraints carry
-its grade's period, and its manifest lists its files.
+inverted, the odd chains 1 to 15 hold 2,144 and come out true, chains 16 and
+17 hold 2,451 and 2,443 and come out inverted, chains 18 and 19 hold 2,440 and
+2,446 and come out true, and chain 20 holds 74 and comes out true
+(``r28_release_1_4``). The grade's pins stand in the same spans as the
+product's but not in the same places, so take them from its own LEF. Each
+folder's stand-alone constraints carry its grade's period, and its manifest
+lists its files.
 
-The figures of both grades come from run ``r24_release_1_3``, the sign-off
-runs of the release build of both grades.
+The figures of both grades come from run ``r28_release_1_4``, the sign-off
+runs and own checks of the release build of both grades.
 
 .. list-table::
    :header-rows: 1
@@ -785,59 +787,61 @@ runs of the release build of both grades.
      - grade
      - run
    * - ``clk`` mean insertion delay at SS, TT, FF (ps)
-     - 421.8, 314.8, 253.4
-     - 527.5, 394.3, 318.4
-     - ``r24_release_1_3``
+     - 414.7, 308.8, 248.2
+     - 477.9, 352.9, 282.3
+     - ``r28_release_1_4``
    * - ``reg_clk`` mean insertion delay at SS, TT, FF (ps)
-     - 103.3, 77.5, 63.5
-     - 96.0, 72.3, 59.1
-     - ``r24_release_1_3``
+     - 106.9, 81.0, 67.0
+     - 89.3, 65.7, 52.8
+     - ``r28_release_1_4``
    * - top's setup slack at SS, hold slack at FF (ps)
-     - +28.1, +7.0
-     - +3.3, +7.8
-     - ``r24_release_1_3``
+     - +28.7, +7.2
+     - +27.0, +6.3
+     - ``r28_release_1_4``
    * - flat setup at SS, flat hold at FF across both levels (ps)
-     - +20.3, +9.0
-     - +9.4, +9.4
-     - ``r24_release_1_3``
+     - +20.2, +9.0
+     - +11.4, +9.4
+     - ``r28_release_1_4``
    * - worst setup slack at the decision outputs, SS (ps)
      - see "Port budgets"
-     - +91.0 (``out_window[0]``)
-     - ``r24_release_1_3``
+     - +79.4 (``out_data[1]``)
+     - ``r28_release_1_4``
    * - worst hold at the sample input, FF, flat (ps)
      - see "Port budgets"
-     - above +25.7: no sample input bit is among the 20 worst hold ends,
-       the 20th of which is at +25.7
-     - ``r24_release_1_3``
+     - above +29.9: no sample input bit is among the 20 worst hold ends,
+       the 20th of which is at +29.9
+     - ``r28_release_1_4``
    * - power on the sustained workload, TT, glitches left out
-     - 117.76 mW, each tile at 11.37 mW
-     - 133.43 mW, each tile at 13.17 mW
-     - ``r24_release_1_3``
+     - 117.63 mW, each tile at 11.37 mW
+     - 133.29 mW, each tile at 13.17 mW
+     - ``r28_release_1_4``
    * - energy of the workload run, the tiles' included
-     - 752.9 nJ in 6,393.7 ns
-     - 785.3 nJ in 5,885.6 ns
-     - ``r24_release_1_3``
+     - 752.1 nJ in 6,393.7 ns
+     - 784.5 nJ in 5,885.6 ns
+     - ``r28_release_1_4``
    * - leakage of one tile
      - 8.1 uW
      - 12.8 uW
-     - ``r24_release_1_3``
+     - ``r28_release_1_4``
    * - leakage of the top, the six SRAMs' 773.4 uW included and the tiles'
        left out
-     - 786.6 uW
-     - 794.9 uW
-     - ``r24_release_1_3``
+     - 786.2 uW
+     - 789.6 uW
+     - ``r28_release_1_4``
    * - static drop in the top, worst rail (limit 2.5%)
-     - 0.76%
-     - 0.76%
-     - ``r24_release_1_3``
+     - 0.63%
+     - 0.67%
+     - ``r28_release_1_4``
    * - SLVT share, tile and top (limit 25%)
      - 1.7%, 0%
      - 3.6%, 0%
-     - ``r24_release_1_3``
+     - ``r28_release_1_4``
 
-The grade's top keeps 3.3 ps of setup at sign-off on the path from the clock
-pin of ``u_tile_3`` through its ``scan_out[1]`` arc to the top's
-``scan_out[7]`` port, which the ``func`` mode bounds to one period.
+The grade's top keeps 27.0 ps of setup at sign-off, on a path inside the
+field model (``u_field.tap_re[3]`` to ``u_field.product_ri_high[14]``). The
+path from the clock pin of ``u_tile_3`` through its ``scan_out[1]`` arc to
+the top's ``scan_out[7]`` port, which the ``func`` mode bounds to one period,
+keeps 30.0 ps.
 
 The grade's tile spends more power and leakage than the product's: it runs 11%
 faster, after the threshold recovery 3.6% of its cells stay in SLVT against
@@ -846,8 +850,8 @@ every 20 um on long tree wires to hold the 60 ps slew at the clock pins. The
 SRAMs' leakage is what their views state, the same in both grades. The
 grade's ECO gives the sample input ends 20 ps of hold beyond its margin in
 place of 10 ps, because flat timing read them 21 ps below the ECO at this clock
-(``r14_grade_signoff``). In release 1.3 that took 239 of its 253 buffers, 221
-of them on the sample input (``r24_release_1_3``).
+(``r14_grade_signoff``). In release 1.4 that took 182 of its 201 buffers, 167
+of them on the sample input (``r28_release_1_4``).
 
 Three settings belong to the grade alone, each for a cause seen only in the
 grade: the tree's BUFx16f root, 40 ps slew target and buffer every 20 um
@@ -882,13 +886,13 @@ specification gives the mix and the grid in section "Spare cells".
      - 208
      - 1.01% (product), 0.98% (grade)
      - 13.6 um (limit 20 um)
-     - ``r24_release_1_3``, the farthest point ``r17_spare_base``
+     - ``r28_release_1_4``
    * - ``mlse_top``
      - 30 on a 6 x 9 grid, in the spine and the channels
      - 390
-     - 1.08% (product), 1.03% (grade)
+     - 1.06% (product), 1.01% (grade)
      - 34.5 um (limit 40 um)
-     - ``r24_release_1_3``, the farthest point ``r17_spare_base``
+     - ``r28_release_1_4``
 
 The spares are named ``spare_GG_KIND`` (``spare_07_nor2``), and the hand-off
 lists every one with its cell, place, level and grade
@@ -946,10 +950,12 @@ timing, merges at the pin.
 
 Both rehearsals ran again on the release 1.3 bases of both grades
 (``r23_eco_rehearsal``; the top's with its merge in ``r26_eco_merge``). They
-are not changes of the block. The tile's request adds a guard so that the
-tile drops feed beats after its reset until the first window start. The
-top's adds ``STATUS.OVERFLOW``, a sticky flag that a write of 1 clears, and
-merges it into bit 5 of the read data. Figures are on the flow's extraction.
+are rehearsals, not changes of the block. The tile's request adds a guard so
+that the tile drops feed beats after its reset until the first window start.
+The top's adds ``STATUS.OVERFLOW``, a sticky flag that a write of 1 clears,
+and merges it into bit 5 of the read data. Release 1.4 has that flag in its
+RTL instead. The table keeps the rehearsals' release 1.3 figures, because
+they ran on the release 1.3 bases. Figures are on the flow's extraction.
 
 .. list-table::
    :header-rows: 1
@@ -1023,9 +1029,26 @@ merges it into bit 5 of the read data. Figures are on the flow's extraction.
 In ``r23_eco_rehearsal`` the top's request put the base read data of bit 5
 through a spare AO22 in front of the pin, and on the product's base missed
 setup by 22.3 ps: the nearest free spares stand about 30 um from the
-bridge's read path. The merge closed it. Other cells are still placed by
-the distance to their connections, not by slack, and a request cannot yet
-name the spare group for a cell.
+bridge's read path. The merge closed it. Other cells are placed by the
+distance to their connections, not by slack. A request can aim a cell at a
+named base pin and put cells together in one spare group
+(``r27_engine_mask_metal_only``), but it cannot name the group itself.
+
+Release 1.4 was meant as a metal-only ECO of the engine mask on release 1.3's
+tops, and it did not meet setup in either grade
+(``r27_engine_mask_metal_only``). The best setup slack after the ECO was
+-425.6 ps in the product and -734.2 ps in the grade. The mask must enter the
+ready terms of the scheduler's dispatch logic, whose paths keep 66 to 97 ps
+of setup slack on the product's base, and one spare gate with its wires costs about 90 ps even
+from the nearest spare group, 16 um away. Release 1.4's top is therefore an
+all-layer build, and every mask of the top is new. All 390 spare cells in its
+30 groups are free, with inputs tied or clocked and outputs open, as the
+top's own check reads in the product::
+
+  spares: 390 spare cells in 30 groups, 1.06% of 36891 placed cells (taps and fillers left out)
+
+The grade's top holds the same groups (1.01% of 38,727 placed cells), and the
+tile keeps release 1.3's 208 spares (``r28_release_1_4``).
 
 What was not checked
 --------------------
@@ -1035,10 +1058,11 @@ and every path, power and drop figure that involves them is an estimate. The
 saving of the SRAM clock gates rests on the same views (section "Supply").
 
 DRC runs on windows of 10 um that sign-off draws, not on the whole die, and
-every drawn window passed with no violation. The layouts of release 1.3 are
-new, so the further draws of release 1.2's layouts (``r20_drc_release_1_2``)
-do not count for them. The README gives the further draws of these layouts
-in section "DRC coverage".
+every drawn window passed with no violation. The tile of release 1.4 is
+release 1.3's, so the further draws of its tile (``r25_drc_release_1_3``)
+still count for it. The tops are new, and the draws of release 1.3's tops do
+not count for them. The README gives the further draws in section "DRC
+coverage".
 
 .. list-table::
    :header-rows: 1
@@ -1052,12 +1076,12 @@ in section "DRC coverage".
      - 64
      - 36
      - 36
-     - ``r24_release_1_3``
+     - ``r28_release_1_4``
    * - ``mlse_top``
      - 875
      - 175
      - 175
-     - ``r24_release_1_3``
+     - ``r28_release_1_4``
 
 The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells'
 pins and extracted no device, took the SRAMs as their LEF pins, and at the top
@@ -1068,8 +1092,8 @@ boundary, but with the layout flow's parasitics, not sign-off's extraction.
 The top's clock slew was read at its registers' clock pins only. The buffers
 of its trees are held to the general slew limit of 320 ps, not to the 60 ps
 of the clock pins. The SRAM clock pins behind their gates are outside that
-check, and sign-off's timing reads up to 53.2 ps of slew on them at SS and
-35.9 ps at TT (``r24_release_1_3``).
+check, and sign-off's timing reads up to 53.1 ps of slew on them at SS and
+35.8 ps at TT (``r28_release_1_4``).
 
 Scan was checked by shifting alone. No test patterns were generated, no
 capture cycle was simulated, and ``scan_en`` is not timed at the functional
