@@ -11,9 +11,8 @@ scan ports to the chip's test controller. The ports and registers are
 specified in the MLSE block interface, and the algorithm, floorplan and
 clocking in the MLSE block specification.
 
-The measured figures come from the layouts of both levels of release 1.4
-and their sign-off runs in run ``r28_release_1_4``, which ``runs/``
-describes. The tile of release 1.4 is release 1.3's, byte for byte, and the
+The measured figures come from the signed-off layouts of both levels of
+release 1.4 in run ``r28_release_1_4``, which ``runs/`` describes. The tile of release 1.4 is release 1.3's, byte for byte, and the
 top is new in every layer. Every table names its run, so that its figures
 can be replaced from a later rebuild, and a figure that an earlier run
 measured names that run.

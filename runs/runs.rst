@@ -401,3 +401,25 @@ confirms them.
      - 
      - 11 spares used in each
      - r26_eco_merge
+   * - mlse_top, both grades
+     - metal-only ECO of the engine mask on the release 1.3 tops, six
+       attempts, the first five proved equivalent; none met setup
+     - -425.6 (product, best of five); -734.2 (grade, best of five)
+     - 
+     - 9.3 to 9.9
+     - 
+     - 9,020 router violations in attempt 6
+     - 
+     - 9 flops and 70 to 80 gates of spares
+     - r27_engine_mask_metal_only
+   * - mlse_tile, mlse_top, both grades
+     - release 1.4: all-layer build from a fresh clone, full sign-off in
+       release mode (PASS at all four levels), hand-off
+     - tile +36.7, +33.1; top +28.7, +27.0; flat +20.2, +11.4
+     - 0
+     - tile +17.5, +19.0; top +7.2, +6.3
+     - product 0; grade tile 1, grade top 8, resolved by the detailed router
+     - 0 (default draws)
+     - die 83,345 (top)
+     - top 36,877 and 38,713 placed
+     - r28_release_1_4
