@@ -73,11 +73,11 @@
       "+test=malformed",
       "+test=registers +then=engine_registers",
       "+test=core_reset",
-      "+test=reg_reset",
+      "+test=reg_reset +then=read_at_reg_reset",
       "+test=resets",
       "+test=restarts",
       "+test=random +seed=7",
-      "+test=swap_timing"
+      "+test=swap_timing +then=swap_after_idle_load"
     ]
   },
   "spec": "doc/spec.rst",

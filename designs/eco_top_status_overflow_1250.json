@@ -73,11 +73,11 @@
       "+test=malformed +period_ns=0.8",
       "+test=registers +then=engine_registers +period_ns=0.8",
       "+test=core_reset +period_ns=0.8",
-      "+test=reg_reset +period_ns=0.8",
+      "+test=reg_reset +then=read_at_reg_reset +period_ns=0.8",
       "+test=resets +period_ns=0.8",
       "+test=restarts +period_ns=0.8",
       "+test=random +seed=7 +period_ns=0.8",
-      "+test=swap_timing +period_ns=0.8"
+      "+test=swap_timing +then=swap_after_idle_load +period_ns=0.8"
     ]
   },
   "spec": "doc/spec.rst",

@@ -974,6 +974,7 @@ module mlse_top_tb;
       "random": run_random();
       "swap_timing": run_swap_timing();
       "one_disabled", "enable_changes", "full_rate_seven", "engine_registers": run_engine_tests(test);
+      "swap_after_idle_load", "read_at_reg_reset": run_engine_tests(test);
       default: fail($sformatf("unknown run %s", test));
     endcase
 

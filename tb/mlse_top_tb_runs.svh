@@ -1214,6 +1214,122 @@
     check_status_and_enables();
   endtask
 
+  // SWAP_WINDOW's record and a read cut by reg_rst_n
+
+  // A load that ends with no window owes its record to the next dispatch. A
+  // later COMMIT drops it: a window dispatched while the new set loads takes
+  // the older set, and the first window after the new load is recorded.
+  task automatic run_swap_after_idle_load();
+    logic [31:0] status;
+    int unsigned first_q;
+    phase("load the typical set with no window, so that its record waits for a dispatch");
+    load_set(SET_TYPICAL);
+    commit();
+    wait_loaded();
+    // Every window from here on takes the typical set until the next swap.
+    swap_at.push_back(next_q);
+    swap_to.push_back(SET_TYPICAL);
+    swap_waiting = 0;
+    phase("commit the strong-chirp set and send one window while it loads");
+    load_set(SET_CHIRP);
+    commit();
+    push_window(5);
+    wait_input_sent();
+    repeat (8)
+      @(negedge clk);
+    reg_read(ADDR_STATUS, status);
+    if (!status[PENDING])
+      fail("bench fault: the load ended before the window's dispatch could be checked");
+    else if (status !== status_model())
+      fail($sformatf("STATUS %h while the strong-chirp set loads, after a window of the typical set; expected %h",
+                     status, status_model()));
+    wait_loaded();
+    repeat (40)
+      @(negedge clk);
+    expect_read(ADDR_STATUS, status_model(), "STATUS after the load, before a window has taken the new set");
+    phase("the first window after the load takes the strong-chirp set and is recorded");
+    first_q = next_q;
+    push_window(6);
+    resolve_swap(first_q);
+    drain();
+    check_counters();
+  endtask
+
+  localparam logic [31:0] CUT_READ_VALUE = 32'h00B2_01AF;
+  localparam int CUT_READ_STEPS = 24;
+  localparam int CUT_READ_WATCH = 12;
+
+  // A read of SHADOW_TAP0 raised just after a reg_clk edge, and reg_rst_n
+  // asserted delay_ns after that edge for four reg_clk cycles. The request is
+  // dropped at the reset or held until its release. An acknowledge sampled at
+  // any edge must carry the register's value.
+  task automatic read_cut_by_reg_reset(input real delay_ns, input bit hold_request,
+                                       output bit acked, output bit acked_in_reset);
+    acked = 1'b0;
+    acked_in_reset = 1'b0;
+    @(posedge reg_clk);
+    #0.2;
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = ADDR_SHADOW + 12'd16;
+    reg_wdata = $urandom;
+    acks_this_request = 0;
+    fork
+      begin
+        #(delay_ns - 0.2);
+        reg_rst_n = 1'b0;
+        if (!hold_request)
+          reg_req = 1'b0;
+        repeat (4)
+          @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+        reg_req = 1'b0;
+      end
+      repeat (CUT_READ_WATCH) begin
+        @(negedge reg_clk);
+        if (reg_ack === 1'b1) begin
+          acked = 1'b1;
+          if (reg_rst_n !== 1'b1)
+            acked_in_reset = 1'b1;
+          if (reg_rdata !== CUT_READ_VALUE)
+            fail($sformatf("read of SHADOW_TAP0 acknowledged with %h, expected %h (reg_rst_n %s %0.1f ns after the edge)",
+                           reg_rdata, CUT_READ_VALUE, reg_rst_n === 1'b1 ? "not yet low," : "low since",
+                           delay_ns));
+          // A host drops its request once it has the acknowledge.
+          if (reg_rst_n === 1'b1)
+            reg_req = 1'b0;
+        end
+      end
+    join
+    reg_addr = 12'($urandom);
+    repeat (6)
+      @(negedge reg_clk);
+  endtask
+
+  task automatic run_read_at_reg_reset();
+    bit acked;
+    bit acked_in_reset;
+    int in_reset = 0;
+    int cut = 0;
+    phase("SHADOW_TAP0 written and read back");
+    write_shadow(16, CUT_READ_VALUE);
+    expect_read(ADDR_SHADOW + 12'd16, CUT_READ_VALUE, "SHADOW_TAP0");
+    phase("reads of SHADOW_TAP0 cut by reg_rst_n 1 to 4 reg_clk cycles after the request");
+    for (int hold = 0; hold < 2; hold++)
+      for (int step = 0; step < CUT_READ_STEPS; step++) begin
+        read_cut_by_reg_reset(4.1 + 0.5 * step, hold[0], acked, acked_in_reset);
+        if (acked_in_reset)
+          in_reset++;
+        if (!acked)
+          cut++;
+      end
+    phase($sformatf("%0d reads acknowledged after reg_rst_n fell, %0d never acknowledged", in_reset, cut));
+    if (in_reset == 0 || cut == 0)
+      fail("bench fault: the sweep did not reach both an acknowledge in reset and a read that the reset cut");
+    expect_read(ADDR_SHADOW + 12'd16, CUT_READ_VALUE, "SHADOW_TAP0 after the resets");
+    check_status_and_enables();
+  endtask
+
   // Release 1.4 runs
   task automatic run_engine_tests(string name);
     case (name)
@@ -1221,6 +1337,8 @@
       "enable_changes": run_enable_changes();
       "full_rate_seven": run_full_rate_seven();
       "engine_registers": run_engine_registers();
+      "swap_after_idle_load": run_swap_after_idle_load();
+      "read_at_reg_reset": run_read_at_reg_reset();
       default: fail($sformatf("unknown run %s", name));
     endcase
   endtask
