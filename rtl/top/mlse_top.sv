@@ -222,8 +222,13 @@ module mlse_top (
   // A dispatch in the cycle that the load completes takes the new bank
   assign dispatch_bank = active_bank ^ load_done;
 
+  // A load that completes with no dispatch owes its record to the next
+  // dispatch, unless an accepted COMMIT comes first: that window would take
+  // the older set, so the record is dropped and the new load owes its own.
   always_ff @(posedge clk) begin
     if (!field_rst_n) begin
+      swap_owed <= 1'b0;
+    end else if (commit) begin
       swap_owed <= 1'b0;
     end else if (load_done) begin
       swap_owed <= ~dispatch;
