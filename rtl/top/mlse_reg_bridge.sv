@@ -107,14 +107,21 @@ module mlse_reg_bridge (
   always_ff @(posedge clk) begin
     if (!core_side_rst_n) begin
       ack_level <= 1'b0;
-      held_rdata <= '0;
     end else begin
       if (access) begin
         ack_level <= 1'b1;
-        held_rdata <= access_rdata;
       end else if (!request_seen) begin
         ack_level <= 1'b0;
       end
+    end
+  end
+
+  // The read data is not reset, so that it stays stable for the request side,
+  // which copies it with an acknowledge still in its synchronizer, until that
+  // side's own reset arrives
+  always_ff @(posedge clk) begin
+    if (access) begin
+      held_rdata <= access_rdata;
     end
   end
 
