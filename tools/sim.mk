@@ -12,7 +12,7 @@ BENCH_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv
 BENCH_SOURCES := tb/mlse_top_tb.sv
 BENCH_INCLUDES := tb/mlse_top_tb_runs.svh
 BENCH_RUNS := workload bursts swaps ties malformed registers core_reset reg_reset resets restarts random swap_timing \
-              one_disabled enable_changes full_rate_seven engine_registers
+              one_disabled enable_changes full_rate_seven engine_registers swap_after_idle_load read_at_reg_reset
 BENCH_ARGS_random := +seed=7
 
 ASAP7_SEQ_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
