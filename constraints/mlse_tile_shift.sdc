@@ -11,9 +11,6 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 
-# Scan enable is held high while the chains shift
-set_case_analysis 1 [get_ports scan_en]
-
 # Clock slew on every pin of the tree
 set_max_transition 60 -clock_path [get_clocks clk]
 
@@ -21,8 +18,12 @@ set_max_transition 60 -clock_path [get_clocks clk]
 set_load $tile_port_load [all_inputs]
 set_load $tile_port_load [all_outputs]
 
-# Every port against the tester cycle
-set inputs [get_ports {feed_* tbl_* rst_n scan_in*}]
+# Every port against the tester cycle. scan_en is not held here: it is timed
+# as data from its port to the scan enable of every scan flop and the test
+# enable of every clock gate, so that a capture after a shift has its enable
+# in time. With scan_en free, the functional paths are timed at the tester
+# cycle too.
+set inputs [get_ports {feed_* tbl_* rst_n scan_en scan_in*}]
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max $tile_shift_input_max $inputs
 set_input_delay {*}$outside -min $tile_shift_input_min $inputs

@@ -16,9 +16,6 @@ set_timing_derate -late 1.05
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
 
-# Hold scan_en high, so every scan flop shifts
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -28,7 +25,11 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set register [at_mean_arrival reg_clk]
 
-# Ports on the core clock, the register-port chain's scan bit 20 aside
+# Ports on the core clock, the register-port chain's scan bit 20 aside.
+# scan_en is not held in this mode: it is timed as data from its port to the
+# scan enable of every scan flop and the test enable of every clock gate, in
+# the tiles too, so that a capture after a shift has its enable in time.
+# With scan_en free, the functional paths are timed at the tester cycle too.
 set core_inputs [get_ports {in_valid in_start in_data* scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]
   scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12]
   scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
@@ -47,6 +48,18 @@ set_input_delay {*}$register -max 2000 $register_inputs
 set_input_delay {*}$register -min 0 $register_inputs
 set_output_delay {*}$register -max 2000 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
+
+# scan_en reaches the registers of both clocks, so it takes its 2.0 ns against
+# each. The tester drives scan_en and both clocks from one cycle, and each
+# clock's registers see the scan_en edge against their own clock. So the
+# delay against one clock is timed only to that clock's registers, and the
+# bridge's crossing bound below does not apply to scan_en.
+set_input_delay {*}$register -max 2000 -add_delay [get_ports scan_en]
+set_input_delay {*}$register -min 0 -add_delay [get_ports scan_en]
+# scan_en against clk is not captured on reg_clk (see above)
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+# scan_en against reg_clk is not captured on clk (see above)
+set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # Resets are asynchronous and enter two-flop synchronizers. They start at
 # their own clock's edge, and the wire to the first stage is bounded by one
