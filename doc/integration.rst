@@ -519,7 +519,7 @@ To run a block without engine ``n``:
 #. After any later ``reg_rst_n``, write the register again in the same way,
    because that reset enables every engine. A core reset keeps it.
 
-Seven engines decide 7 x 448 / 512 = 6.125 symbols per cycle and take one
+Seven engines decide at most 7 x 448 / 512 = 6.125 symbols per cycle and take one
 window every 73.1 cycles, against one every 75.9 cycles that a quarter lane
 brings in the product and one every 84.3 cycles in the 1.25 GHz grade. The
 testbench left each engine out in turn at one window every 75 cycles and

@@ -166,7 +166,8 @@ in the table below. A discarded window produces no output word, its number
 
 Each discarded window increments ``DISCARD_COUNT`` and sets
 ``STATUS.DISCARDED``. Each dropped beat sets ``STATUS.DROPPED``, and so do the
-beats of a window discarded for ring overflow. A start beat during the
+beats of a window discarded for ring overflow. A discard or a dropped beat
+shows in ``STATUS`` and ``DISCARD_COUNT`` within 16 cycles of its beat. A start beat during the
 remaining beats of an overflowed window opens a new window and discards
 nothing more.
 
@@ -190,7 +191,8 @@ with gaps. Word ``w`` holds the decisions for symbols ``32 + 32 w`` to
 At the full input rate of one window per 64 cycles, the block sends 14 words
 per 64 cycles, which is 7.0 decided symbols per cycle. The latency from the
 last beat of a window to its last word is not fixed, since it depends on which
-engine takes the window.
+engine takes the window. In an idle block a window's last word leaves at most
+600 cycles after its last beat.
 
 Register port
 -------------
@@ -198,14 +200,18 @@ Register port
 You hold ``reg_req`` high, with ``reg_write``, ``reg_addr`` and ``reg_wdata``
 stable, until ``reg_ack`` is high for one ``reg_clk`` cycle, and you drop
 ``reg_req`` in the cycle after the acknowledge. A new request can start in the
-next cycle. The access is done in the core domain, so an access takes about
-8 ``reg_clk`` cycles. Read data is on ``reg_rdata`` in the cycle of
-``reg_ack``.
+next cycle. The access is done in the core domain, so an access takes at
+most 8 ``reg_clk`` cycles when no reset holds it. Read data is on
+``reg_rdata`` in the cycle of ``reg_ack``. ``reg_clk`` may stop between
+accesses while ``reg_rst_n`` is high.
 
-``reg_rst_n`` takes effect at the third rising edge of ``reg_clk`` after it
-falls, because it passes a synchronizer. From then until it is released, the
-port gives no acknowledge and takes no request, so an acknowledge can still
-come in the first two ``reg_clk`` cycles after ``reg_rst_n`` falls. While the core is in reset, a request is held unserved: it is not
+``reg_rst_n`` takes effect at the fourth rising edge of ``reg_clk`` after it
+falls, because it passes a two-flop synchronizer and then a registered copy.
+From then until it is released, the port gives no acknowledge and takes no
+request, so an acknowledge can still come in the first three ``reg_clk``
+cycles after ``reg_rst_n`` falls, and be sampled at the fourth edge. A
+request still high when ``reg_rst_n`` is released is a new access, so an
+access that the reset cut can be done twice. While the core is in reset, a request is held unserved: it is not
 acknowledged until the core leaves reset, and it is then done against the
 registers' reset values. An access that ``reg_rst_n`` interrupts is either
 done whole in the core domain or not at all, and it is never acknowledged.
@@ -266,7 +272,7 @@ read as zero.
      - ``SWAP_WINDOW``
      - read
      - input number ``q`` of the first window decided with the last committed
-       set
+       set; 0 after ``rst_n``
    * - 0x043
      - ``DISCARD_COUNT``
      - read, any write clears
@@ -340,7 +346,7 @@ is then done in the first core cycles, at least 32 cycles before a window
 can be complete.
 
 Each enabled engine decides one window of 448 symbols in 512 cycles. With
-seven engines the block decides 7 x 448 / 512 = 6.125 symbols per cycle and
+seven engines the block decides at most 7 x 448 / 512 = 6.125 symbols per cycle and
 takes one window every 73.1 cycles without overflow, against the one window
 every 75.9 cycles (product) or 84.3 cycles (1.25 GHz grade) that a quarter
 lane brings. With fewer enabled engines than the input rate needs, the ring
@@ -421,7 +427,9 @@ Resets
 
 Each reset enters through a two-stage synchronizer in its own domain and is
 then distributed through registered copies. Assertion and release both take
-effect a few cycles after the port changes.
+effect a few cycles after the port changes: ``rst_n`` takes effect within 8
+``clk`` cycles of falling, and words of windows in flight can still leave
+until then.
 
 .. list-table::
    :header-rows: 1
@@ -452,9 +460,12 @@ effect a few cycles after the port changes.
 
 No port accepts a transfer while the logic behind it is in reset: input beats
 are ignored during core reset and for the cycles after its release that the
-reset pipeline takes, and the register port gives no acknowledge. The input
-writer is released between 4 and 8 ``clk`` cycles after ``rst_n`` rises, so
-every beat from the 8th cycle on is taken. A beat taken without
+reset pipeline takes, and the register port serves no request. An access
+that the core did before ``rst_n`` took effect is still acknowledged, also
+while ``rst_n`` is low. The input writer is released between 4 and 8 ``clk``
+cycles after ``rst_n`` rises, so every beat sampled at the 8th rising edge of
+``clk`` after ``rst_n`` rises, or later, is taken, the first edge after the
+rise counting as the 1st. A beat taken without
 ``in_start`` in that time finds no window open and is dropped. A register request made
 in the first ``reg_clk`` cycle after either reset is released is served once
 both domains are out of reset.

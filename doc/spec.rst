@@ -119,7 +119,7 @@ the 26.5625 / 4 = 6.64 GBd (5.90 symbols per cycle) that a quarter lane needs.
 The full input rate for the sustained workload is one window per 64 cycles,
 which keeps all eight engines busy.
 
-With an engine left out in ``ENGINE_ENABLE``, seven engines decide
+With an engine left out in ``ENGINE_ENABLE``, seven engines decide at most
 7 x 448 / 512 = 6.125 symbols per cycle, still above the 5.90 of a quarter lane
 (5.31 at 1.25 GHz), so a block with one defective engine can carry its lane.
 The enable masks only the dispatch: an engine that is disabled keeps reading
