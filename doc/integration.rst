@@ -429,8 +429,8 @@ a ``BUFx4_ASAP7_75t_R`` and every output loaded with 10 fF. Figures are in ps.
      - at most 889 from the last flop, hold not timed
    * - every port
      - ``shift``
-     - ``reg_clk`` for the ``reg_`` ports and scan bit 20, ``clk`` for the
-       others
+     - ``reg_clk`` for the ``reg_`` ports and scan bit 20, both clocks for
+       ``scan_en`` (each to its own registers), ``clk`` for the others
      - 2000, 0
      - 2000, 0
 
@@ -543,8 +543,10 @@ Scan
 The block has 21 chains with a port pair each, ``scan_in[n]`` and
 ``scan_out[n]``, and one ``scan_en`` (active high) for all. Both clocks shift
 at 5.0 ns (200 MHz) in the ``shift`` mode. ``scan_en`` is timed only in that
-mode, with 2.0 ns like every port, so change it only while the clocks run at
-the shift period. In the ``func`` mode it must stay at 0. Chains never mix
+mode, with 2.0 ns like every port, from its port to the scan enable of every
+scan flop and the test enable of every clock gate, tiles included, against
+the clock of each register, so change it only while the clocks run at the
+shift period. In the ``func`` mode it must stay at 0. Chains never mix
 ``clk`` and ``reg_clk``, so chain 20 shifts on ``reg_clk``. The MLSE block
 interface assigns the chains in section "Scan".
 

@@ -179,7 +179,10 @@ serves both products of a pattern), into the spare bank of all eight tiles. A
 load takes about 137 cycles. It
 starts the load only when no window that a tile still reads uses the spare
 bank. A window uses its bank from dispatch until 8 cycles after its last beat
-has been sent to the tile.
+has been sent to the tile. A load that completes in a cycle with no dispatch
+owes the ``SWAP_WINDOW`` record to the next dispatch, and an accepted
+``COMMIT`` drops that owed record, since windows dispatched before the new
+load completes take the older set.
 
 ``ENGINE_ENABLE`` is written at the access like the other registers, and
 it is reset by the core half of the register bridge's reset, so that a core
@@ -194,7 +197,12 @@ four-phase level handshake. The request and the acknowledge each pass a
 two-flop synchronizer, and the address, data and read data are held stable
 while the request or acknowledge that qualifies them is up. Both halves are
 reset by ``reg_rst_n`` only, the core half through a synchronizer into
-``clk``. While the core is in reset the core half holds a request unserved.
+``clk``. The held address, data and read data are not reset, so that each
+stays stable for the other half until that half's own reset acts: the core
+half's reset acts within one ``reg_clk`` cycle of ``reg_rst_n`` falling, and
+the ``reg_clk`` half can still copy the read data with an acknowledge for
+three cycles. While the core is in reset the core half holds a request
+unserved.
 
 Output collector, reorder buffer and sender
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -280,7 +288,10 @@ Scan flops are swapped in after the floorplan, and chains are stitched by
 location after a first global placement. Each tile has two balanced chains.
 Every chain ends on a register of the reset distribution, so that
 ``scan_out`` is known once reset has been held for a few cycles.
-The shift mode runs both clocks at 5.0 ns with ``scan_en`` at 1.
+The shift mode runs both clocks at 5.0 ns and leaves ``scan_en`` free, so
+that its net is timed from the port to every scan enable and clock-gate test
+enable, at both levels, with the tester's 2.0 ns like every port; at the top
+it is timed against each clock's registers.
 
 Memories
 --------

@@ -122,12 +122,28 @@ run has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``.
        overflow and not by restarts, write 1 to clear alone and against an
        overflow in the same cycle (bisected), and a mask written while
        ``rst_n`` is low
+   * - ``test=swap_after_idle_load``
+     - a set loaded with no window, then a second ``COMMIT`` and one window
+       while the second set loads: ``STATUS`` reads 0x01 while it loads and
+       0x00 after, window 0 is decided with the first set, and the first
+       window after the load is the one that ``SWAP_WINDOW`` records
+   * - ``test=read_at_reg_reset``
+     - 48 reads of ``SHADOW_TAP0`` (0x00B201AF), each with ``reg_rst_n``
+       asserted 4.1 to 15.6 ns after the request's ``reg_clk`` edge for four
+       cycles, the request dropped at the reset or held to its release;
+       every acknowledge must carry the register's value, and the sweep must
+       reach both an acknowledge after ``reg_rst_n`` fell and a read that it
+       cut
 
-The last four runs came with release 1.4 and each runs alone. Sign-off takes
+The four runs before the last two came with release 1.4, and the last two
+test the owed ``SWAP_WINDOW`` record and the bridge's read data; each runs
+alone. Sign-off takes
 at most twelve runs, so in the design files each follows a released run
 after both resets, given by ``+then=NAME``: ``test=bursts`` is followed by
 ``full_rate_seven``, ``test=swaps`` by ``enable_changes``, ``test=ties`` by
-``one_disabled`` and ``test=registers`` by ``engine_registers``. The
+``one_disabled``, ``test=registers`` by ``engine_registers``,
+``test=reg_reset`` by ``read_at_reg_reset`` and ``test=swap_timing`` by
+``swap_after_idle_load``. The
 released runs keep every stimulus and check of release 1.3. The one changed
 line of the testbench gives the status model bit 5, set by a window
 discarded for overflow, where release 1.3 expected 0. Where a restarted
