@@ -49,17 +49,17 @@ set_input_delay {*}$register -min 0 $register_inputs
 set_output_delay {*}$register -max 2000 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
 
-# scan_en reaches the registers of both clocks, so it takes its 2.0 ns against
-# each. The tester drives scan_en and both clocks from one cycle, and each
-# clock's registers see the scan_en edge against their own clock. So the
-# delay against one clock is timed only to that clock's registers, and the
-# bridge's crossing bound below does not apply to scan_en.
+# scan_en reaches the registers of both clocks, so it takes its 2.0 ns and
+# its hold of 0 against each. The tester drives scan_en and both clocks from
+# one cycle, so where the delay against one clock meets the other clock's
+# registers, the crossing is bounded by that cycle in place of the bridge's
+# bound of one core period below, and its hold is left out with the bridge's.
 set_input_delay {*}$register -max 2000 -add_delay [get_ports scan_en]
 set_input_delay {*}$register -min 0 -add_delay [get_ports scan_en]
-# scan_en against clk is not captured on reg_clk (see above)
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
-# scan_en against reg_clk is not captured on clk (see above)
-set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+# scan_en against clk at the register-port domain's registers: one tester cycle
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+# scan_en against reg_clk at the core registers: one tester cycle
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # Resets are asynchronous and enter two-flop synchronizers. They start at
 # their own clock's edge, and the wire to the first stage is bounded by one

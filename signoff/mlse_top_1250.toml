@@ -67,6 +67,14 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into a two-flop synchronizer in its own domain"
 
+# The same in the shift mode, where scan_en is timed and not held, so the
+# reset pins reach the synchronizers through the scan flops' data inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "asynchronous reset pins, each into a two-flop synchronizer in its own domain, in a capture after a shift"
+
 # Tile scan inputs, wired from the top's ports to each tile's chains
 [[crossing]]
 scheme = "static"
