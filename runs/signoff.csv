@@ -27,31 +27,31 @@ mlse_tile_1250,timed_endpoints,22049
 mlse_tile_1250,wire_length_um,105764
 mlse_top,bench_decided_per_cycle,7
 mlse_top,bench_decided_per_cycle_7_engines,5.973
-mlse_top,cell_area_um2,6431.78
+mlse_top,cell_area_um2,6494.81
 mlse_top,core_area_um2,82081.2
 mlse_top,die_area_um2,83344.6
-mlse_top,excepted_endpoints,2064
-mlse_top,exceptions,18
-mlse_top,hold_slack_ns,0.0072
-mlse_top,max_delays_ns,0.889
+mlse_top,excepted_endpoints,32068
+mlse_top,exceptions,19
+mlse_top,hold_slack_ns,0.008252
+mlse_top,max_delays_ns,5.889
 mlse_top,period_ns,0.889
-mlse_top,power_mw,117.628
-mlse_top,setup_slack_ns,0.028724
-mlse_top,synth_cells,25545
-mlse_top,timed_endpoints,42278
-mlse_top,wire_length_um,528065
+mlse_top,power_mw,117.92
+mlse_top,setup_slack_ns,0.013045
+mlse_top,synth_cells,25393
+mlse_top,timed_endpoints,52278
+mlse_top,wire_length_um,537099
 mlse_top_1250,bench_decided_per_cycle,7
 mlse_top_1250,bench_decided_per_cycle_7_engines,5.973
-mlse_top_1250,cell_area_um2,6608.22
+mlse_top_1250,cell_area_um2,6523.73
 mlse_top_1250,core_area_um2,82081.2
 mlse_top_1250,die_area_um2,83344.6
-mlse_top_1250,excepted_endpoints,2064
-mlse_top_1250,exceptions,18
-mlse_top_1250,hold_slack_ns,0.006284
-mlse_top_1250,max_delays_ns,0.8
+mlse_top_1250,excepted_endpoints,32068
+mlse_top_1250,exceptions,19
+mlse_top_1250,hold_slack_ns,0.008041
+mlse_top_1250,max_delays_ns,5.8
 mlse_top_1250,period_ns,0.8
-mlse_top_1250,power_mw,133.287
-mlse_top_1250,setup_slack_ns,0.026995
-mlse_top_1250,synth_cells,25669
-mlse_top_1250,timed_endpoints,42278
-mlse_top_1250,wire_length_um,539782
+mlse_top_1250,power_mw,133.197
+mlse_top_1250,setup_slack_ns,0.015274
+mlse_top_1250,synth_cells,25506
+mlse_top_1250,timed_endpoints,52278
+mlse_top_1250,wire_length_um,527296
