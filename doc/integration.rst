@@ -12,10 +12,15 @@ specified in the MLSE block interface, and the algorithm, floorplan and
 clocking in the MLSE block specification.
 
 The measured figures come from the signed-off layouts of both levels of
-release 1.4 in run ``r28_release_1_4``, which ``runs/`` describes. The tile of release 1.4 is release 1.3's, byte for byte, and the
-top is new in every layer. Every table names its run, so that its figures
-can be replaced from a later rebuild, and a figure that an earlier run
-measured names that run.
+this commit in run ``r29_swap_record_bridge_scan_en``, which ``runs/``
+describes. The tile is release 1.3's, byte for byte, and the top is new in
+every layer. Every table names its run, so that its figures can be replaced
+from a later rebuild, and a figure that an earlier run measured names that
+run. Tables of the top that still name ``r28_release_1_4`` hold release
+1.4's figures, which this commit's rebuild did not measure again: the top's
+clock skew and slew, the worst slacks at its ports and the hand-off views'
+clock arcs. Take them as estimates for this commit's top, or measure them
+on its hand-off views.
 
 Hand-off views
 --------------
@@ -73,34 +78,39 @@ the ``func`` mode at SS.
      - run
    * - repair: buffers added, cells resized, nets rerouted
      - none
-     - 99, 5, 202
+     - 695, 328, 1,777
      - none
-     - 201, 6, 343
-     - ``r28_release_1_4``
+     - 250, 9, 405
+     - ``r29_swap_record_bridge_scan_en``
    * - worst hold before and after the repair (ps)
      - +17.4, +17.4
-     - 0.0, +10.0
+     - +4.0, +9.1
      - +19.6, +19.6
-     - +3.0, +9.4
-     - ``r28_release_1_4``
+     - -1.0, +9.5
+     - ``r29_swap_record_bridge_scan_en``
    * - recovery: gates taken to RVT
      - 617
-     - 1,579
+     - 2,209
      - 657
-     - 2,440
-     - ``r28_release_1_4``
+     - 2,547
+     - ``r29_swap_record_bridge_scan_en``
    * - setup before and after the recovery (ps)
      - +32.5, +28.1
-     - +44.9, +20.2
+     - +45.4, +7.1
      - +21.5, +21.5
-     - +22.8, +20.1
-     - ``r28_release_1_4``
+     - +16.1, +16.1
+     - ``r29_swap_record_bridge_scan_en``
 
-The repair figures add up both modes. Of the top's 99 buffers, 92 give the
-paths from the input ports 10 ps of hold beyond the margin, 90 of them on
-the sample input, because flat timing reads those paths lower than the top
-alone. Both tops start above the recovery's margin of 20 ps and come out
-just above it. The stages are described in ``r08_eco_stage`` and
+The repair figures add up both modes. The product's top took 695 buffers
+here, against 99 in release 1.4, where 92 of them gave the paths from the
+input ports 10 ps of hold beyond the margin. By ``make top_buffer_account``
+on this commit's product top, 623 come from the ECO's design repair (slew
+and load), 604 of them in logic off the ports and scan, 38 pad the input
+ports' hold and 34 repair hold; why the design repair found so much more to
+mend than in release 1.4 was not analysed. The product's top came out of the recovery at +7.1 ps on
+the flow's extraction, under the recovery's margin of 20 ps, and the
+grade's top started under it; sign-off's own extraction reads +13.0 and
++15.3 ps. The stages are described in ``r08_eco_stage`` and
 ``r22_power_recovery``.
 
 Outline and pins
@@ -119,19 +129,19 @@ and the tiles and SRAMs are fixed macros inside the core.
      - run
    * - die
      - 240.408 x 346.680 um (83,345 um2)
-     - ``r28_release_1_4``
+     - ``r29_swap_record_bridge_scan_en``
    * - core
      - 238.248 x 344.520 um
-     - ``r28_release_1_4``
+     - ``r29_swap_record_bridge_scan_en``
    * - channels between tiles
      - 9.94 um
-     - ``r28_release_1_4``
+     - ``r29_swap_record_bridge_scan_en``
    * - placed cells
-     - 36,877 in the top and 20,503 in each tile, 200,901 in all
-     - ``r28_release_1_4``
+     - 37,708 in the top and 20,503 in each tile, 201,732 in all
+     - ``r29_swap_record_bridge_scan_en``
    * - logic cells of both levels, buffers and ties aside
-     - 164,859
-     - ``r28_release_1_4``
+     - 164,707
+     - ``r29_swap_record_bridge_scan_en``
 
 Pins sit on three edges. The sample input enters through the middle channel
 of the west tile column and the decision output leaves through the middle
@@ -153,22 +163,22 @@ change with a rebuild. Take the exact places from the hand-off LEF.
      - ``in_valid``, ``in_start``, ``in_data``
      - M4 and M6
      - y 168.85 to 177.71
-     - ``r28_release_1_4``
+     - ``r29_swap_record_bridge_scan_en``
    * - east
      - ``out_valid``, ``out_data``, ``out_window``, ``out_word``
      - M4 and M6
      - y 168.85 to 177.71
-     - ``r28_release_1_4``
+     - ``r29_swap_record_bridge_scan_en``
    * - south
      - ``reg_clk``, ``reg_rst_n`` and the other ``reg_`` ports
      - M5
      - x 80.27 to 120.11
-     - ``r28_release_1_4``
+     - ``r29_swap_record_bridge_scan_en``
    * - south
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - M5
      - x 120.20 to 160.14
-     - ``r28_release_1_4``
+     - ``r29_swap_record_bridge_scan_en``
 
 Every layer from M1 to M9 is used over the outline: signals up to M7 in the
 spine, the M7 supply taps over the tiles, and the M8 and M9 mesh everywhere.
@@ -226,10 +236,10 @@ writes the feed points from the grid database).
      - ``r28_release_1_4``
    * - feed points on M9
      - 376 ``VDD``, 344 ``VSS``
-     - ``r28_release_1_4``
+     - ``r29_swap_record_bridge_scan_en``
    * - power on the sustained workload, TT, glitches left out
-     - 117.63 mW, each tile at 11.37 mW
-     - ``r28_release_1_4``
+     - 117.92 mW, each tile at 11.37 mW
+     - ``r29_swap_record_bridge_scan_en``
 
 Each SRAM is clocked through a clock gate on its enable, so that it sees a
 clock edge only in the cycles that access it. With its clock stopped, a gated
@@ -259,16 +269,16 @@ of the two levels add. The figures are static drops at 0.70 V, with each
      - run
    * - ``VDD``
      - 0.08%
-     - 0.63% (4.4 mV)
-     - 0.71%
-     - 2.29%
-     - ``r28_release_1_4``
+     - 0.64% (4.5 mV)
+     - 0.72%
+     - 2.28%
+     - ``r29_swap_record_bridge_scan_en``
    * - ``VSS``
      - 0.07%
-     - 0.62% (4.4 mV)
-     - 0.69%
-     - 2.31%
-     - ``r28_release_1_4``
+     - 0.73% (5.1 mV)
+     - 0.80%
+     - 2.20%
+     - ``r29_swap_record_bridge_scan_en``
 
 Clocks
 ------
@@ -285,7 +295,7 @@ with a ``BUFx4_ASAP7_75t_R`` driving them, as every other port was.
 The insertion delay below is the mean clock arrival at the block's registers,
 from the edge at the pin, and is the same in both modes. It is the reference
 of every port budget. The registers at the ports lie a little off that mean.
-In the ``shift`` mode the registers at the scan ports count too.
+In the ``shift`` mode every register that ``scan_en`` reaches counts too.
 
 .. list-table::
    :header-rows: 1
@@ -298,40 +308,40 @@ In the ``shift`` mode the registers at the scan ports count too.
      - run
    * - ``clk``
      - SS
-     - 414.7
-     - 25.3
-     - 29.5
-     - ``r28_release_1_4``
+     - 427.6
+     - 13.9
+     - 23.6
+     - ``r29_swap_record_bridge_scan_en``
    * - ``clk``
      - TT
-     - 308.8
-     - 19.1
-     - 21.2
-     - ``r28_release_1_4``
+     - 318.4
+     - 10.6
+     - 16.0
+     - ``r29_swap_record_bridge_scan_en``
    * - ``clk``
      - FF
-     - 248.2
-     - 16.0
-     - 16.9
-     - ``r28_release_1_4``
+     - 256.5
+     - 9.5
+     - 14.9
+     - ``r29_swap_record_bridge_scan_en``
    * - ``reg_clk``
      - SS
-     - 106.9
-     - 1.3
-     - 1.3
-     - ``r28_release_1_4``
+     - 106.1
+     - 8.6
+     - 8.6
+     - ``r29_swap_record_bridge_scan_en``
    * - ``reg_clk``
      - TT
-     - 81.0
-     - 1.2
-     - 1.2
-     - ``r28_release_1_4``
+     - 80.1
+     - 8.1
+     - 8.1
+     - ``r29_swap_record_bridge_scan_en``
    * - ``reg_clk``
      - FF
-     - 67.0
-     - 1.2
-     - 1.2
-     - ``r28_release_1_4``
+     - 65.9
+     - 7.8
+     - 7.8
+     - ``r29_swap_record_bridge_scan_en``
 
 The skew and slew below are read at the clock pins of the top's own
 registers, 9,840 on ``clk`` and 74 on ``reg_clk``, with no derate. The tiles'
@@ -437,8 +447,10 @@ a ``BUFx4_ASAP7_75t_R`` and every output loaded with 10 fF. Figures are in ps.
 The register port has its own clock. Its ports are timed only against
 ``reg_clk``, and the crossings between the two clocks are inside the register
 bridge, bounded by one core period. Sign-off's ``sdc`` and ``slack`` checks
-passed on these budgets in ``r28_release_1_4``. The worst slacks that the
-block leaves on them in the ``func`` mode are below, in ps.
+passed on these budgets in ``r29_swap_record_bridge_scan_en``. The worst
+slacks that the block leaves on them in the ``func`` mode are below, in ps,
+as release 1.4's top measured them; they were not read again for this
+commit's top.
 
 .. list-table::
    :header-rows: 1
@@ -498,7 +510,7 @@ request is served once both domains are out of reset. The testbench runs
 each reset alone in mid-traffic and both together at their minimum lengths,
 and a four-state simulation of the routed top from an unknown start found
 every control output known in the 400 cycles after release
-(``r28_release_1_4``).
+(``r29_swap_record_bridge_scan_en``).
 
 Running on fewer engines
 ------------------------
@@ -524,7 +536,7 @@ window every 73.1 cycles, against one every 75.9 cycles that a quarter lane
 brings in the product and one every 84.3 cycles in the 1.25 GHz grade. The
 testbench left each engine out in turn at one window every 75 cycles and
 saw no discard, with 5.973 decided symbols per cycle, the input rate
-(``FIGURE decided_per_cycle_7_engines``, run ``r28_release_1_4``).
+(``FIGURE decided_per_cycle_7_engines``, run ``r29_swap_record_bridge_scan_en``).
 
 A write under traffic takes effect between dispatches. An engine disabled
 while it decodes finishes its windows, whose words leave in window order,
@@ -551,7 +563,7 @@ shift period. In the ``func`` mode it must stay at 0. Chains never mix
 interface assigns the chains in section "Scan".
 
 Some chains come out inverted, counted from ``scan_in`` to ``scan_out``. The
-longest chain takes 2,454 shift cycles to load (12.3 us at 200 MHz).
+longest chain takes 2,450 shift cycles to load (12.3 us at 200 MHz).
 
 .. list-table::
    :header-rows: 1
@@ -565,27 +577,27 @@ longest chain takes 2,454 shift cycles to load (12.3 us at 200 MHz).
      - first chain of ``u_tile_n``, n = chain / 2
      - 2,145
      - inverted
-     - ``r28_release_1_4``
+     - ``r29_swap_record_bridge_scan_en``
    * - odd, 1 to 15
      - second chain of ``u_tile_n``, n = (chain - 1) / 2
      - 2,146
      - true
-     - ``r28_release_1_4``
+     - ``r29_swap_record_bridge_scan_en``
    * - 16, 19
      - the top's ``clk`` registers
-     - 2,454 and 2,442
+     - 2,442 and 2,450
      - true
-     - ``r28_release_1_4``
+     - ``r29_swap_record_bridge_scan_en``
    * - 17, 18
      - the top's ``clk`` registers
-     - 2,441 and 2,443
+     - 2,447 and 2,441
      - inverted
-     - ``r28_release_1_4``
+     - ``r29_swap_record_bridge_scan_en``
    * - 20
      - the top's ``reg_clk`` registers
      - 74
      - true
-     - ``r28_release_1_4``
+     - ``r29_swap_record_bridge_scan_en``
 
 The chains are stitched by location after a first global placement
 (``flow/common/scan_stitch.tcl``, called from each level's
@@ -596,8 +608,8 @@ as the connections of the routed netlists, so for test patterns you read it
 from the routed top netlist with the tile's routed netlist.
 ``scripts/scan_chains.py`` traces every chain through both and prints its
 length and polarity, which gives the table above. A scan shift simulation of
-the routed top with its tiles shifted 2,966 cycles and compared at least 512
-bits on every chain (``r28_release_1_4``).
+the routed top with its tiles shifted 2,962 cycles and compared at least 512
+bits on every chain (``r29_swap_record_bridge_scan_en``).
 
 Tile abstract
 -------------
@@ -770,15 +782,17 @@ netlists and SPEF of one grade do not describe the other, and the grade's scan
 chains are those of its own routed netlists, which differ from the table under
 "Scan". In the grade the even chains 0 to 14 hold 2,147 flops and come out
 inverted, the odd chains 1 to 15 hold 2,144 and come out true, chains 16 and
-17 hold 2,451 and 2,443 and come out inverted, chains 18 and 19 hold 2,440 and
-2,446 and come out true, and chain 20 holds 74 and comes out true
-(``r28_release_1_4``). The grade's pins stand in the same spans as the
+17 hold 2,440 and 2,446, chains 18 and 19 hold 2,448 and 2,446, all four come
+out true, and chain 20 holds 74 and comes out true
+(``r29_swap_record_bridge_scan_en``). The grade's pins stand in the same spans as the
 product's but not in the same places, so take them from its own LEF. Each
 folder's stand-alone constraints carry its grade's period, and its manifest
 lists its files.
 
-The figures of both grades come from run ``r28_release_1_4``, the sign-off
-runs and own checks of the release build of both grades.
+The figures of both grades come from run ``r29_swap_record_bridge_scan_en``, the sign-off
+runs and own checks of this commit's build of both grades, but for the two
+rows of the ports, which release 1.4's build measured and which were not
+read again.
 
 .. list-table::
    :header-rows: 1
@@ -788,21 +802,21 @@ runs and own checks of the release build of both grades.
      - grade
      - run
    * - ``clk`` mean insertion delay at SS, TT, FF (ps)
-     - 414.7, 308.8, 248.2
-     - 477.9, 352.9, 282.3
-     - ``r28_release_1_4``
+     - 427.6, 318.4, 256.5
+     - 483.4, 360.7, 290.5
+     - ``r29_swap_record_bridge_scan_en``
    * - ``reg_clk`` mean insertion delay at SS, TT, FF (ps)
-     - 106.9, 81.0, 67.0
-     - 89.3, 65.7, 52.8
-     - ``r28_release_1_4``
+     - 106.1, 80.1, 65.9
+     - 109.9, 84.2, 70.1
+     - ``r29_swap_record_bridge_scan_en``
    * - top's setup slack at SS, hold slack at FF (ps)
-     - +28.7, +7.2
-     - +27.0, +6.3
-     - ``r28_release_1_4``
+     - +13.0, +8.3
+     - +15.3, +8.0
+     - ``r29_swap_record_bridge_scan_en``
    * - flat setup at SS, flat hold at FF across both levels (ps)
-     - +20.2, +9.0
-     - +11.4, +9.4
-     - ``r28_release_1_4``
+     - +7.1, +9.0
+     - +13.2, +9.5
+     - ``r29_swap_record_bridge_scan_en``
    * - worst setup slack at the decision outputs, SS (ps)
      - see "Port budgets"
      - +79.4 (``out_data[1]``)
@@ -813,36 +827,35 @@ runs and own checks of the release build of both grades.
        the 20th of which is at +29.9
      - ``r28_release_1_4``
    * - power on the sustained workload, TT, glitches left out
-     - 117.63 mW, each tile at 11.37 mW
-     - 133.29 mW, each tile at 13.17 mW
-     - ``r28_release_1_4``
+     - 117.92 mW, each tile at 11.37 mW
+     - 133.20 mW, each tile at 13.17 mW
+     - ``r29_swap_record_bridge_scan_en``
    * - energy of the workload run, the tiles' included
-     - 752.1 nJ in 6,393.7 ns
-     - 784.5 nJ in 5,885.6 ns
-     - ``r28_release_1_4``
+     - 753.9 nJ in 6,393.7 ns
+     - 783.9 nJ in 5,885.6 ns
+     - ``r29_swap_record_bridge_scan_en``
    * - leakage of one tile
      - 8.1 uW
      - 12.8 uW
-     - ``r28_release_1_4``
+     - ``r29_swap_record_bridge_scan_en``
    * - leakage of the top, the six SRAMs' 773.4 uW included and the tiles'
        left out
-     - 786.2 uW
-     - 789.6 uW
-     - ``r28_release_1_4``
+     - 787.1 uW
+     - 788.9 uW
+     - ``r29_swap_record_bridge_scan_en``
    * - static drop in the top, worst rail (limit 2.5%)
-     - 0.63%
-     - 0.67%
-     - ``r28_release_1_4``
+     - 0.73%
+     - 0.94%
+     - ``r29_swap_record_bridge_scan_en``
    * - SLVT share, tile and top (limit 25%)
      - 1.7%, 0%
      - 3.6%, 0%
-     - ``r28_release_1_4``
+     - ``r29_swap_record_bridge_scan_en``
 
-The grade's top keeps 27.0 ps of setup at sign-off, on a path inside the
-field model (``u_field.tap_re[3]`` to ``u_field.product_ri_high[14]``). The
-path from the clock pin of ``u_tile_3`` through its ``scan_out[1]`` arc to
-the top's ``scan_out[7]`` port, which the ``func`` mode bounds to one period,
-keeps 30.0 ps.
+The grade's top kept 27.0 ps of setup at sign-off in release 1.4, on a path
+inside the field model (``u_field.tap_re[3]`` to
+``u_field.product_ri_high[14]``), and keeps 15.3 ps in this commit's build;
+the worst paths of this commit's tops were not read for this document.
 
 The grade's tile spends more power and leakage than the product's: it runs 11%
 faster, after the threshold recovery 3.6% of its cells stay in SLVT against
@@ -852,7 +865,8 @@ SRAMs' leakage is what their views state, the same in both grades. The
 grade's ECO gives the sample input ends 20 ps of hold beyond its margin in
 place of 10 ps, because flat timing read them 21 ps below the ECO at this clock
 (``r14_grade_signoff``). In release 1.4 that took 182 of its 201 buffers, 167
-of them on the sample input (``r28_release_1_4``).
+of them on the sample input (``r28_release_1_4``); this commit's 250 were not
+sorted by path.
 
 Three settings belong to the grade alone, each for a cause seen only in the
 grade: the tree's BUFx16f root, 40 ps slew target and buffer every 20 um
@@ -887,13 +901,13 @@ specification gives the mix and the grid in section "Spare cells".
      - 208
      - 1.01% (product), 0.98% (grade)
      - 13.6 um (limit 20 um)
-     - ``r28_release_1_4``
+     - ``r29_swap_record_bridge_scan_en``; the farthest point, ``r17_spare_base``
    * - ``mlse_top``
      - 30 on a 6 x 9 grid, in the spine and the channels
      - 390
-     - 1.06% (product), 1.01% (grade)
+     - 1.03% (product), 1.02% (grade)
      - 34.5 um (limit 40 um)
-     - ``r28_release_1_4``
+     - ``r29_swap_record_bridge_scan_en``; the farthest point, ``r17_spare_base``
 
 The spares are named ``spare_GG_KIND`` (``spare_07_nor2``), and the hand-off
 lists every one with its cell, place, level and grade
@@ -1046,10 +1060,10 @@ all-layer build, and every mask of the top is new. All 390 spare cells in its
 30 groups are free, with inputs tied or clocked and outputs open, as the
 top's own check reads in the product::
 
-  spares: 390 spare cells in 30 groups, 1.06% of 36891 placed cells (taps and fillers left out)
+  spares: 390 spare cells in 30 groups, 1.03% of 37722 placed cells (taps and fillers left out)
 
-The grade's top holds the same groups (1.01% of 38,727 placed cells), and the
-tile keeps release 1.3's 208 spares (``r28_release_1_4``).
+The grade's top holds the same groups (1.02% of 38,126 placed cells), and the
+tile keeps release 1.3's 208 spares (``r29_swap_record_bridge_scan_en``).
 
 What was not checked
 --------------------
@@ -1077,12 +1091,12 @@ coverage".
      - 64
      - 36
      - 36
-     - ``r28_release_1_4``
+     - ``r29_swap_record_bridge_scan_en``
    * - ``mlse_top``
      - 875
      - 175
      - 175
-     - ``r28_release_1_4``
+     - ``r29_swap_record_bridge_scan_en``
 
 The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells'
 pins and extracted no device, took the SRAMs as their LEF pins, and at the top
@@ -1094,7 +1108,8 @@ The top's clock slew was read at its registers' clock pins only. The buffers
 of its trees are held to the general slew limit of 320 ps, not to the 60 ps
 of the clock pins. The SRAM clock pins behind their gates are outside that
 check, and sign-off's timing reads up to 53.1 ps of slew on them at SS and
-35.8 ps at TT (``r28_release_1_4``).
+35.8 ps at TT in release 1.4's top (``r28_release_1_4``); this commit's were
+not read.
 
 Scan was checked by shifting alone. No test patterns were generated, no
 capture cycle was simulated, and ``scan_en`` is not timed at the functional

@@ -190,10 +190,15 @@ product's figures (``r19_release_1_2``).
 Mutants and coverage
 --------------------
 
-The mutant and coverage figures come from the full sign-off runs of release
-1.4 at both levels (``r28_release_1_4``). The top's default draw left the
-same survivors as release 1.3's, with the four new runs in the bench, and
-the top's branch coverage rose from 98.4% to 98.5% (324 of 329).
+The mutant and coverage figures come from the full sign-off runs of this
+commit at both levels (``r29_swap_record_bridge_scan_en``), which gave
+release 1.4's figures (``r28_release_1_4``). The top's default draw left
+the same survivors as release 1.3's, with the six runs added since in the
+bench; release 1.4 raised the top's branch coverage from 98.4% to 98.5%
+(324 of 329). Of this commit's two mends, the draw holds one mutant of the
+owed record's logic (21, in ``rtl/top/mlse_top.sv``, caught by
+``test=restarts``) and none of the bridge's read data; no other seed was
+drawn on them.
 A sign-off run of the top's function groups on release 1.4's RTL took
 1,630 s for its mutant check under load. A mutant that hangs the bench counts as caught. Release 1.2 caught 28
 of 30 at the top: the clock gates of release 1.3 made one more mutant

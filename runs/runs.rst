@@ -423,3 +423,16 @@ confirms them.
      - die 83,345 (top)
      - top 36,877 and 38,713 placed
      - r28_release_1_4
+   * - mlse_tile, mlse_top, both grades
+     - owed swap record, bridge read data and scan_en in shift: tile
+       unchanged, tops rebuilt in every layer, full sign-off (PASS at all
+       four levels, the tops' record written by their runs), hand-off
+     - tile +36.7, +33.1; top +13.0, +15.3; flat +7.1, +13.2
+     - 0
+     - tile +17.5, +19.0; top +8.3, +8.0
+     - product top 1, grade tile 1, grade top 2, resolved by the detailed
+       router
+     - 0 (default draws)
+     - die 83,345 (top)
+     - top 37,708 and 38,112 placed
+     - r29_swap_record_bridge_scan_en

@@ -1,0 +1,226 @@
+Owed swap record, bridge read data and scan_en in shift: both grades again
+==========================================================================
+
+Release 1.4's top had two faults, and its sign-off timed ``scan_en`` in no
+mode:
+
+* A load that ended with no window dispatched owed its ``SWAP_WINDOW``
+  record to the next dispatch, and a later ``COMMIT`` did not drop it. A
+  window dispatched while the next set loaded was recorded as that set's
+  first, with ``STATUS.SWAP_VALID`` set while ``PENDING`` was, although it
+  takes the older set.
+* The register bridge's core half cleared its copy of the read data with its
+  own reset, about four ``clk`` cycles after ``reg_rst_n`` fell, while the
+  ``reg_clk`` half could still copy it with an acknowledge in its
+  synchronizer. Such an acknowledge carried 0.
+* Both levels' shift-mode constraints held ``scan_en`` at 1 and the
+  functional ones at 0 under sign-off, so no path started at that port.
+
+This run mends the first two in the RTL (commits ``89880b9`` and
+``8984efa``), frees ``scan_en`` in the shift mode (``2fe0bcd`` and
+``2d316a3``), and lays out and signs off both grades again on a machine
+whose build folder started empty.
+
+Tests of the two faults
+-----------------------
+
+Two runs were added to the testbench first (``de64aa8``) and run alone in
+the simulator on the RTL of release 1.4 and then on the mended RTL, at
+889 ps::
+
+  release 1.4's RTL, test=swap_after_idle_load:
+  MISMATCH ... STATUS 00000011 while the strong-chirp set loads, after a window of the typical set; expected 00000001
+  MISMATCH ... STATUS after the load, before a window has taken the new set (address 041): read 00000010, expected 00000000 under mask ffffffff
+  BENCH FAIL
+
+  release 1.4's RTL, test=read_at_reg_reset:
+  MISMATCH ... read of SHADOW_TAP0 acknowledged with 00000000, expected 00b201af (reg_rst_n low since 5.6 ns after the edge)
+  ... 30 such mismatches in 48 reads
+  BENCH FAIL
+
+  mended RTL:
+  test=swap_after_idle_load: BENCH PASS
+  test=read_at_reg_reset: 42 reads acknowledged after reg_rst_n fell, 6 never acknowledged
+  test=read_at_reg_reset: BENCH PASS
+
+In the design files each follows a released run after both resets:
+``test=swap_timing`` by ``swap_after_idle_load`` and ``test=reg_reset`` by
+``read_at_reg_reset``. Sign-off's bench ran them at both grades' clocks
+(below).
+
+scan_en in the shift mode
+-------------------------
+
+The first attempt left ``scan_en`` free in both shift constraints with its
+2.0 ns against ``clk``. At the top, ``scan_en`` also reaches the register
+port's scan flops on ``reg_clk``, where the bridge's crossing bound of one
+core period applied to the 2.0 ns input delay, and the flow's shift report
+read -2423.4 ps. False paths through the port in place of that bound
+passed timing but failed sign-off's ``constrained`` check in both grades,
+since a crossing must keep a bound::
+
+  fail crossings/shift: clk to reg_clk: no bound on the paths to u_bridge.held_addr[0]$_DFFE_PP_/SE, ... and 72 more; reg_clk to clk: no bound on the paths to g_input_ram[0].u_bank.u_gate.u_icg/SE, ... and 9924 more
+
+The constraints now give ``scan_en`` its 2.0 ns and hold of 0 against each
+clock, and bound the crossing of one clock's delay into the other clock's
+registers by one tester cycle (``set_max_delay 5000 -ignore_clock_latency``),
+hold left out as for the bridge's crossings. With ``scan_en`` free, the
+reset pins reach their synchronizers through the scan flops' data inputs in
+the shift mode, which the ``crossings`` check flagged, so the reset crossing
+has a shift-mode entry of its own. The early run on the synthesized top has
+no scan flop on ``reg_clk``, so the bound there matches no path; that item
+is listed open in ``signoff/pending`` for the early run alone.
+
+On the product's routed top, before sign-off, from the router's timer at
+SS: ``scan_en`` reaches the tiles' pins with +1712.6 ps of setup slack, the
+register port's registers with +2100.0 ps and the core registers' crossing
+bound with +1846.2 ps; inside the tile, the clock gates' test enables have
++2514.5 ps.
+
+Both tiles' shift sign-off moved only the record's ``exceptions`` (2 to 1)
+and ``timed_endpoints`` (17,610 to 22,049), renewed with ``--record`` from
+the timing group (commit ``8e03455``). The tile's post-route ECO stage ran
+again under the new shift constraints and changed nothing: both tiles'
+final DEFs are release 1.3's byte for byte.
+
+Commands
+--------
+
+On this machine, with ``build/`` linked to an empty folder under
+``/var/cache``, the working tree at each commit named::
+
+  make tile_views && make tile_views GRADE=1250     # 09:14 to 09:19, commit 72efcda's tile
+  make signoff && make signoff GRADE=1250           # 09:26 to 10:10, side by side
+  signoff run signoff/mlse_tile.toml --only timing --record        # 10:12, and the grade's
+  make signoff TOP_SIGNOFF_ARGS="-j 6 --record"                    # 10:18, and the grade's
+  make top_final && make top_final GRADE=1250                      # 11:32 to 11:41, commit 2d316a3
+  make top_signoff TOP_SIGNOFF_ARGS="-j 7 --record"                # from 11:41, see below
+  signoff run signoff/mlse_top.toml -j 7 --record                  # 12:01 to 13:39
+  make top_signoff GRADE=1250 TOP_SIGNOFF_ARGS="-j 7 --record"     # 11:43 to 13:25
+  make top_checks && make flat_timing                              # product, after the above
+  make handoff && make handoff GRADE=1250
+
+The first ``make signoff`` of both grades failed at the tiles' ``record``
+alone (``exceptions`` 1 for 2, ``timed_endpoints`` 22,049 for 17,610), the
+figures that the freed ``scan_en`` moves; they were renewed. The second
+passed both tiles and was stopped during the tops' sign-off, once the
+crossing and constrained failures above were seen, to change the shift
+constraints; the tops' layouts were then rebuilt from their clock tree
+stage. The product top's sign-off run of 11:41 was killed by the kernel for
+memory (a CI run stood beside both sign-offs); its own checks and flat
+timing ran after it on the same layout and passed. Its sign-off ran again
+again from 12:01 and passed, and ``make top_checks`` and ``make
+flat_timing`` ran again after it and passed.
+
+Verdicts
+--------
+
+::
+
+  SIGNOFF PASS mlse_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mlse_tile_1250: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mlse_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+  SIGNOFF PASS mlse_top_1250: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+The tiles' runs compared ``record`` with the renewed rows. The tops' runs
+had ``--record``, which wrote their 15 figures to ``runs/signoff.csv`` and
+did not compare them; no later run of the tops compared them. None of the
+four runs was in release mode. Each top passed ``levels`` on its own grade's
+tile run and ``faults`` (the planted late SRAM read failed the bench), and
+the bench's 16 items passed at both clocks, the two new runs included.
+Mutants: 27 of 30 caught at the top (19 of 20 in control logic), survivors
+2, 9 and 12 as before; 28 of 30 in the tile (20 of 20).
+
+Layouts
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - final DEF, sha256
+     - same as
+   * - ``mlse_tile``
+     - ``210b3a3ba256282b...``
+     - release 1.3 and 1.4
+   * - ``mlse_top``
+     - ``0aaf7e7476a3d460...``
+     - new
+   * - ``mlse_tile`` at 800 ps
+     - ``c0e09c226024ae20...``
+     - release 1.3 and 1.4
+   * - ``mlse_top`` at 800 ps
+     - ``1c42b82ee5b69dd8...``
+     - new
+
+Figures
+-------
+
+From ``python3 scripts/grade_figures.py`` on the four runs' reports::
+
+  figure                               mlse_tile, 1.125 GHz product  mlse_top, 1.125 GHz product  mlse_tile, 1.25 GHz grade  mlse_top, 1.25 GHz grade
+  -----------------------------------  ----------------------------  ---------------------------  -------------------------  ------------------------
+  verdict                              PASS                          PASS                         PASS                       PASS
+  core period (ps)                     889                           889                          800                        800
+  setup slack, SS (ps)                 +36.7                         +13.0                        +33.1                      +15.3
+  hold slack, FF (ps)                  +17.5                         +8.3                         +19.0                      +8.0
+  workload power (mW)                  11.37                         117.92                       13.17                      133.20
+  leakage power (uW)                   8.1                           787.1                        12.8                       788.9
+  static IR drop (%)                   0.08                          0.73                         0.07                       0.94
+  die area (um2)                       6181                          83345                        6181                       83345
+  block leakage, top and 8 tiles (uW)                                852.0                                                   891.3
+
+Against release 1.4 (``r28_release_1_4``), the top's setup slack at SS fell
+from +28.7 to +13.0 ps in the product and from +27.0 to +15.3 ps in the
+grade, and hold at FF moved from +7.2 to +8.3 and from +6.3 to +8.0 ps. The
+post-route ECO of the product's top added 695 buffers against 99 (623 of
+them by its design repair, ``make top_buffer_account``), and its recovery
+left the flow's setup at +7.1 ps, under its margin of 20 ps; why the design
+repair found more was not analysed. The block's power moved from 117.63 to
+117.92 mW and from 133.29 to 133.20 mW; the top's static drop from 0.63% to
+0.73% and from 0.67% to 0.94%, under 2.5%.
+
+Own checks and flat timing
+--------------------------
+
+Every own check passed at both levels of both grades: SLVT share (tile 1.7%
+and 3.6%, top 0% in both), outline and utilization, spare cells::
+
+  spares: 208 spare cells in 16 groups, 1.01% of 20503 placed cells (taps and fillers left out)
+  spares: 390 spare cells in 30 groups, 1.03% of 37722 placed cells (taps and fillers left out)
+  spares: 390 spare cells in 30 groups, 1.02% of 38126 placed cells (taps and fillers left out)
+
+clock skew and insertion delay, the tile's clock slew, scan shift through
+every chain, the control outputs after reset, the top's channel, pin, tap
+and layer checks, and flat timing (ps, flat across both levels / the top on
+the tile's views)::
+
+  product func slow  setup 7.1 / 7.1     hold 36.8 / 36.8
+  product func fast  setup 263.2 / 268.0 hold 9.0 / 9.1
+  product shift slow setup 37.8 / 37.8   hold 31.0 / 36.8   into tiles 1768.0 / 1862.3
+  grade   func slow  setup 13.2          hold 32.0
+  grade   func fast  setup 170.0         hold 9.5
+  grade   shift slow setup 24.0 / 24.0   hold 32.0 / 32.0   into tiles 1778.9 / 1970.9
+  flat: PASS, 0 failed (both grades)
+
+DRC
+---
+
+Sign-off drew its default windows at each level, and every one passed::
+
+  product top: PASS  drc  3 of 3 items passed | the deck ran on 175 of the die's 875 windows | 190378 markers lie in 16 rules that stock blocks break too, and are not judged
+  grade top:   PASS  drc  3 of 3 items passed | the deck ran on 175 of the die's 875 windows | 186538 markers lie in 17 rules that stock blocks break too, and are not judged
+
+HANDOFF_PLACEHOLDER
+
+Not run
+-------
+
+No release-mode run and no fresh clone. No further DRC draw of the tops. No
+run compared the tops' record after its renewal. The top's worst port
+slacks, clock skew and slew and the hand-off views' clock arcs were not read
+for the integration notes, which keep release 1.4's for them and say so. The
+metal-only ECO rehearsals were not run on this commit's tops; the tiles are
+release 1.3's, on which ``tile_wait_for_start`` was rehearsed
+(``r23_eco_rehearsal``), and ``top_status_overflow`` builds only from
+release 1.3's commit ``f5811e477dc9bc155b915077323a56462e5fd7a4``.
