@@ -18,9 +18,8 @@ every layer. Every table names its run, so that its figures can be replaced
 from a later rebuild, and a figure that an earlier run measured names that
 run. Tables of the top that still name ``r28_release_1_4`` hold release
 1.4's figures, which this commit's rebuild did not measure again: the top's
-clock skew and slew, the worst slacks at its ports and the hand-off views'
-clock arcs. Take them as estimates for this commit's top, or measure them
-on its hand-off views.
+clock skew and slew and the worst slacks at its ports. Take them as
+estimates for this commit's top, or measure them on its hand-off views.
 
 Hand-off views
 --------------

@@ -211,7 +211,31 @@ Sign-off drew its default windows at each level, and every one passed::
   product top: PASS  drc  3 of 3 items passed | the deck ran on 175 of the die's 875 windows | 190378 markers lie in 16 rules that stock blocks break too, and are not judged
   grade top:   PASS  drc  3 of 3 items passed | the deck ran on 175 of the die's 875 windows | 186538 markers lie in 17 rules that stock blocks break too, and are not judged
 
-HANDOFF_PLACEHOLDER
+Hand-off
+--------
+
+Both hand-off folders of each grade were written from the databases that
+these runs signed off, with the working tree at commit ``681303c`` and the
+README edited (so the manifests say ``-dirty``). From the hand-off logs::
+
+  (product) [handoff] views: PASS: 304 clock arcs; largest fast to slow ratio 0.597 (clk, min_clock_tree_path cell_rise: 94.07 against 157.47), at most 0.9
+  (product) [handoff] clock to dec_valid, rise and fall: fast 172.75 172.53 ps under slow 329.52 323.77 ps
+  (product) [handoff] views: PASS: 532 clock arcs; largest fast to slow ratio 0.679 (reg_clk, max_clock_tree_path cell_rise: 65.87 against 96.99), at most 0.9
+  (product) [handoff] clock to out_valid, rise and fall: fast 385.72 387.56 ps under slow 673.49 670.0 ps
+  (grade) [handoff] views: PASS: 304 clock arcs; largest fast to slow ratio 0.585 (clk, max_clock_tree_path cell_rise: 160.7 against 274.61), at most 0.9
+  (grade) [handoff] clock to dec_valid, rise and fall: fast 216.86 216.7 ps under slow 402.3 396.51 ps
+  (grade) [handoff] views: PASS: 532 clock arcs; largest fast to slow ratio 0.680 (reg_clk, max_clock_tree_path cell_rise: 66.84 against 98.35), at most 0.9
+  (grade) [handoff] clock to out_valid, rise and fall: fast 399.94 400.27 ps under slow 686.8 686.39 ps
+  [handoff] mlse_top run: SIGNOFF PASS (both grades); every folder: 15 files
+
+CI
+--
+
+``.ci/run`` passed from a fresh clone of commit ``2d316a3`` with the locked
+files beside it, an empty build folder and an empty ``HOME`` (``ci: 3
+passed, 0 failed``, 3,066 s beside both tops' sign-off runs). The later
+commits change the record, the pictures and documents; ``make ci_model``
+passed on them.
 
 Not run
 -------
