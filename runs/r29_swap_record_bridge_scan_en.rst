@@ -43,6 +43,11 @@ the simulator on the RTL of release 1.4 and then on the mended RTL, at
   test=read_at_reg_reset: 42 reads acknowledged after reg_rst_n fell, 6 never acknowledged
   test=read_at_reg_reset: BENCH PASS
 
+At the grade's 800 ps both runs failed the same way on release 1.4's RTL
+(``swap_after_idle_load`` with the same two mismatches; ``read_at_reg_reset``
+with 32 reads acknowledged with 0, of 44 acknowledged after ``reg_rst_n``
+fell) and passed on the mended RTL.
+
 In the design files each follows a released run after both resets:
 ``test=swap_timing`` by ``swap_after_idle_load`` and ``test=reg_reset`` by
 ``read_at_reg_reset``. Sign-off's bench ran them at both grades' clocks
