@@ -13,13 +13,12 @@ clocking in the MLSE block specification.
 
 The measured figures come from the signed-off layouts of both levels of
 this commit in run ``r29_swap_record_bridge_scan_en``, which ``runs/``
-describes. The tile is release 1.3's, byte for byte, and the top is new in
-every layer. Every table names its run, so that its figures can be replaced
-from a later rebuild, and a figure that an earlier run measured names that
-run. Tables of the top that still name ``r28_release_1_4`` hold release
-1.4's figures, which this commit's rebuild did not measure again: the top's
-clock skew and slew and the worst slacks at its ports. Take them as
-estimates for this commit's top, or measure them on its hand-off views.
+describes. The tile is release 1.3's, byte for byte, so a figure of the tile
+that names an earlier run was read on the same layout. Every table names its
+run, so that its figures can be replaced from a later rebuild. The top's clock
+and port figures are read from its sign-off run's timing tables by
+``python3 scripts/top_figures.py build/signoff/mlse_top`` (the grade's in
+``build/signoff/mlse_top_1250``).
 
 Hand-off views
 --------------
@@ -100,15 +99,13 @@ the ``func`` mode at SS.
      - +16.1, +16.1
      - ``r29_swap_record_bridge_scan_en``
 
-The repair figures add up both modes. The product's top took 695 buffers
-here, against 99 in release 1.4, where 92 of them gave the paths from the
-input ports 10 ps of hold beyond the margin. By ``make top_buffer_account``
-on this commit's product top, 623 come from the ECO's design repair (slew
-and load), 604 of them in logic off the ports and scan, 38 pad the input
-ports' hold and 34 repair hold; why the design repair found so much more to
-mend than in release 1.4 was not analysed. The product's top came out of the recovery at +7.1 ps on
-the flow's extraction, under the recovery's margin of 20 ps, and the
-grade's top started under it; sign-off's own extraction reads +13.0 and
+The repair figures add up both modes. Of the product top's 695 buffers,
+``make top_buffer_account`` puts 623 in the ECO's design repair (slew and
+load), 604 of them in logic off the ports and scan, 38 in the padding of the
+input ports' hold and 34 in its hold repair; why the design repair finds that
+much to mend was not analysed. The product's top comes out of the recovery at
++7.1 ps on the flow's extraction, under the recovery's margin of 20 ps, and
+the grade's top starts under it; sign-off's own extraction reads +13.0 and
 +15.3 ps. The stages are described in ``r08_eco_stage`` and
 ``r22_power_recovery``.
 
@@ -207,13 +204,13 @@ describes the grid in section "Top floorplan".
      - 1.6 um
      - 10 um
      - x 7.08 and 2.08
-     - ``r28_release_1_4``
+     - ``r29_swap_record_bridge_scan_en``
    * - M8
      - horizontal
      - 1.6 um
      - 10 um
      - y 7.08 and 2.08
-     - ``r28_release_1_4``
+     - ``r29_swap_record_bridge_scan_en``
 
 Sign-off judged the static drop with bumps of each rail on a 50 um pitch,
 ``VDD`` and ``VSS`` alternating on 25 um sites like a checkerboard, each bump
@@ -232,7 +229,7 @@ writes the feed points from the grid database).
      - run
    * - bump pads over the block
      - 59 ``VDD``, 58 ``VSS``
-     - ``r28_release_1_4``
+     - ``r29_swap_record_bridge_scan_en``
    * - feed points on M9
      - 376 ``VDD``, 344 ``VSS``
      - ``r29_swap_record_bridge_scan_en``
@@ -343,9 +340,10 @@ In the ``shift`` mode every register that ``scan_en`` reaches counts too.
      - ``r29_swap_record_bridge_scan_en``
 
 The skew and slew below are read at the clock pins of the top's own
-registers, 9,840 on ``clk`` and 74 on ``reg_clk``, with no derate. The tiles'
-registers are not among them, and the tile's own figures are given under
-"Tile abstract".
+registers, 9,840 on ``clk`` and 74 on ``reg_clk``, with no derate; the skew
+is the spread from the earliest to the latest clock arrival among them. The
+tiles' registers are not among them, and the tile's own figures are given
+under "Tile abstract".
 
 .. list-table::
    :header-rows: 1
@@ -355,25 +353,25 @@ registers are not among them, and the tile's own figures are given under
      - ``reg_clk``
      - run
    * - skew over all registers, SS
-     - 57.7 ps
-     - 2.3 ps
-     - ``r28_release_1_4``
+     - 42.0 ps
+     - 15.2 ps
+     - ``r29_swap_record_bridge_scan_en``
    * - skew over all registers, TT
-     - 48.3 ps
-     - 2.3 ps
-     - ``r28_release_1_4``
+     - 30.6 ps
+     - 14.2 ps
+     - ``r29_swap_record_bridge_scan_en``
    * - skew over all registers, FF
-     - 42.9 ps
-     - 2.3 ps
-     - ``r28_release_1_4``
+     - 26.7 ps
+     - 13.7 ps
+     - ``r29_swap_record_bridge_scan_en``
    * - worst slew at a register clock pin, SS
-     - 39.7 ps
-     - 32.6 ps
-     - ``r28_release_1_4``
+     - 38.8 ps
+     - 38.1 ps
+     - ``r29_swap_record_bridge_scan_en``
    * - worst slew at a register clock pin, TT (limit 60 ps)
-     - 31.9 ps
-     - 27.1 ps
-     - ``r28_release_1_4``
+     - 28.9 ps
+     - 31.2 ps
+     - ``r29_swap_record_bridge_scan_en``
 
 Balance your tree to the block's registers, not to its clock pin. Take
 ``clk`` as a sink that is early by the mean insertion delay of each corner,
@@ -448,8 +446,8 @@ The register port has its own clock. Its ports are timed only against
 bridge, bounded by one core period. Sign-off's ``sdc`` and ``slack`` checks
 passed on these budgets in ``r29_swap_record_bridge_scan_en``. The worst
 slacks that the block leaves on them in the ``func`` mode are below, in ps,
-as release 1.4's top measured them; they were not read again for this
-commit's top.
+over the three corners of sign-off's timing. Each bit of ``in_data`` reaches
+one register, its bit of ``u_writer.beat_data``.
 
 .. list-table::
    :header-rows: 1
@@ -459,21 +457,21 @@ commit's top.
      - worst hold slack
      - run
    * - ``in_data``
-     - 190.6 (``in_data[3]``, SS)
-     - 10.7 (``in_data[14]``, FF)
-     - ``r28_release_1_4``
+     - 169.9 (``in_data[22]``, SS)
+     - 11.9 (``in_data[62]``, FF)
+     - ``r29_swap_record_bridge_scan_en``
    * - ``out_valid``, ``out_data``, ``out_window``, ``out_word``
-     - 86.1 (``out_data[30]``, SS)
-     - 92.7 (``out_data[14]``, FF)
-     - ``r28_release_1_4``
+     - 150.1 (``out_data[38]``, SS)
+     - 78.2 (``out_window[1]``, FF)
+     - ``r29_swap_record_bridge_scan_en``
    * - ``reg_ack``, ``reg_rdata``
-     - 1,697.1 (``reg_rdata[25]``, SS)
-     - 88.7 (``reg_rdata[27]``, FF)
-     - ``r28_release_1_4``
+     - 1,693.8 (``reg_rdata[22]``, SS)
+     - 87.1 (``reg_rdata[19]``, FF)
+     - ``r29_swap_record_bridge_scan_en``
    * - ``scan_out``, at most 889 from the last flop
-     - 172.1 (``scan_out[15]``, SS)
+     - 144.3 (``scan_out[14]``, SS)
      - not timed
-     - ``r28_release_1_4``
+     - ``r29_swap_record_bridge_scan_en``
 
 Resets
 ------
@@ -708,8 +706,8 @@ clock pin at TT, and 50.8 ps over every pin of the tree at SS (at
 The top is timed on these views, and flat timing across both levels with
 each tile's routed netlist and parasitics confirms them. Both columns below
 use the layout flow's extraction. Sign-off, on the tile's views with its own
-extraction, reads setup +28.7 ps at SS and hold +7.2 ps at FF in ``func``
-(``r28_release_1_4``).
+extraction, reads setup +13.0 ps at SS and hold +8.3 ps at FF in ``func``
+(``r29_swap_record_bridge_scan_en``).
 
 .. list-table::
    :header-rows: 1
@@ -719,17 +717,17 @@ extraction, reads setup +28.7 ps at SS and hold +7.2 ps at FF in ``func``
      - on the tile's views
      - run
    * - setup WNS, ``func``, SS
-     - 20.2
-     - 20.2
-     - ``r28_release_1_4``
+     - 7.1
+     - 7.1
+     - ``r29_swap_record_bridge_scan_en``
    * - hold WNS, ``func``, FF
      - 9.0
-     - 10.0
-     - ``r28_release_1_4``
+     - 9.1
+     - ``r29_swap_record_bridge_scan_en``
    * - hold into the tiles, ``func``, FF
-     - 41.1
-     - 22.4
-     - ``r28_release_1_4``
+     - 51.3
+     - 30.5
+     - ``r29_swap_record_bridge_scan_en``
 
 The 1.25 GHz speed grade
 ------------------------
@@ -789,9 +787,7 @@ folder's stand-alone constraints carry its grade's period, and its manifest
 lists its files.
 
 The figures of both grades come from run ``r29_swap_record_bridge_scan_en``, the sign-off
-runs and own checks of this commit's build of both grades, but for the two
-rows of the ports, which release 1.4's build measured and which were not
-read again.
+runs and own checks of this commit's build of both grades.
 
 .. list-table::
    :header-rows: 1
@@ -817,14 +813,19 @@ read again.
      - +13.2, +9.5
      - ``r29_swap_record_bridge_scan_en``
    * - worst setup slack at the decision outputs, SS (ps)
-     - see "Port budgets"
-     - +79.4 (``out_data[1]``)
-     - ``r28_release_1_4``
+     - +150.1 (``out_data[38]``)
+     - +70.8 (``out_data[29]``)
+     - ``r29_swap_record_bridge_scan_en``
+   * - worst hold at the sample input, FF (ps)
+     - +11.9 (``in_data[62]``)
+     - +30.1 (``in_data[114]``)
+     - ``r29_swap_record_bridge_scan_en``
    * - worst hold at the sample input, FF, flat (ps)
-     - see "Port budgets"
-     - above +29.9: no sample input bit is among the 20 worst hold ends,
-       the 20th of which is at +29.9
-     - ``r28_release_1_4``
+     - above +9.2: no sample input bit is among the 10 worst hold ends
+       of ``clk``, the 10th of which is at +9.2
+     - above +10.7: no sample input bit is among the 10 worst hold ends
+       of ``clk``, the 10th of which is at +10.7
+     - ``r29_swap_record_bridge_scan_en``
    * - power on the sustained workload, TT, glitches left out
      - 117.92 mW, each tile at 11.37 mW
      - 133.20 mW, each tile at 13.17 mW
@@ -851,10 +852,13 @@ read again.
      - 3.6%, 0%
      - ``r29_swap_record_bridge_scan_en``
 
-The grade's top kept 27.0 ps of setup at sign-off in release 1.4, on a path
-inside the field model (``u_field.tap_re[3]`` to
-``u_field.product_ri_high[14]``), and keeps 15.3 ps in this commit's build;
-the worst paths of this commit's tops were not read for this document.
+The grade's top keeps +15.3 ps of setup at sign-off, on the path from the
+scan output of ``u_tile_2`` to the top's ``scan_out[5]``, which is bounded by
+one period (800 ps); its worst path between registers keeps +20.1 ps
+(``u_output.pending[0]`` to ``u_output.ram_wdata[101]``). The product's top
+keeps +13.0 ps, on the path from the reset distribution's
+``u_reset.channel_rst_n[3]`` to the enable of a clock gate in lane 3's feed
+channel (``g_lane[3].u_channel.g_word[3].u_gate.u_icg``).
 
 The grade's tile spends more power and leakage than the product's: it runs 11%
 faster, after the threshold recovery 3.6% of its cells stay in SLVT against
@@ -863,9 +867,8 @@ every 20 um on long tree wires to hold the 60 ps slew at the clock pins. The
 SRAMs' leakage is what their views state, the same in both grades. The
 grade's ECO gives the sample input ends 20 ps of hold beyond its margin in
 place of 10 ps, because flat timing read them 21 ps below the ECO at this clock
-(``r14_grade_signoff``). In release 1.4 that took 182 of its 201 buffers, 167
-of them on the sample input (``r28_release_1_4``); this commit's 250 were not
-sorted by path.
+(``r14_grade_signoff``). The grade top's ECO added 250 buffers; how many of
+them pad the sample input was not counted.
 
 Three settings belong to the grade alone, each for a cause seen only in the
 grade: the tree's BUFx16f root, 40 ps slew target and buffer every 20 um
@@ -1072,9 +1075,8 @@ and every path, power and drop figure that involves them is an estimate. The
 saving of the SRAM clock gates rests on the same views (section "Supply").
 
 DRC runs on windows of 10 um that sign-off draws, not on the whole die, and
-every drawn window passed with no violation. The tile of release 1.4 is
-release 1.3's, so the further draws of its tile (``r25_drc_release_1_3``)
-still count for it. The tops are new, and the draws of release 1.3's tops do
+every drawn window passed with no violation. The tile is release 1.3's, so
+the further draws of its tile (``r25_drc_release_1_3``) count for it. The tops are new, and the draws of release 1.3's tops do
 not count for them. The README gives the further draws in section "DRC
 coverage".
 
@@ -1106,9 +1108,9 @@ boundary, but with the layout flow's parasitics, not sign-off's extraction.
 The top's clock slew was read at its registers' clock pins only. The buffers
 of its trees are held to the general slew limit of 320 ps, not to the 60 ps
 of the clock pins. The SRAM clock pins behind their gates are outside that
-check, and sign-off's timing reads up to 53.1 ps of slew on them at SS and
-35.8 ps at TT in release 1.4's top (``r28_release_1_4``); this commit's were
-not read.
+check, and sign-off's timing reads up to 53.4 ps of slew on them at SS and
+35.9 ps at TT in the product's top, 53.2 and 35.9 ps in the grade's
+(``r29_swap_record_bridge_scan_en``).
 
 Scan was checked by shifting alone. No test patterns were generated, no
 capture cycle was simulated, and ``scan_en`` is not timed at the functional

@@ -242,13 +242,85 @@ passed, 0 failed``, 3,066 s beside both tops' sign-off runs). The later
 commits change the record, the pictures and documents; ``make ci_model``
 passed on them.
 
+Figures read for the integration notes
+--------------------------------------
+
+The tops' clock skew and slew, the SRAM clock pins' slew and the worst
+slacks at the ports were read from the timing tables of the two tops'
+sign-off runs above (``build/signoff/mlse_top`` and ``mlse_top_1250``,
+``timing/func`` at SS, TT and FF), after the runs, with the layouts still in
+the build folder (final DEFs ``0aaf7e74...`` and ``1c42b82e...``)::
+
+  python3 scripts/top_figures.py build/signoff/mlse_top
+  top figures: build/signoff/mlse_top, func mode
+  SS clk: 9840 registers, arrival mean 427.6, earliest 409.3, latest 451.2, skew 42.0 ps; worst clock pin slew 38.8 ps (g_lane[2].u_channel.word_data[75]$_DFF_P_/CLK)
+  SS reg_clk: 74 registers, arrival mean 106.1, earliest 97.5, latest 112.7, skew 15.2 ps; worst clock pin slew 38.1 ps (u_bridge.reg_rdata[1]$_SDFF_PP0_/CLK)
+  SS SRAM clock pins: 6, worst slew 53.4 ps (g_reorder_ram[1].u_bank.u_ram/clk)
+  TT clk: 9840 registers, arrival mean 318.4, earliest 302.4, latest 333.0, skew 30.6 ps; worst clock pin slew 28.9 ps (g_lane[6].u_channel.word_data[163]$_DFF_P_/CLK)
+  TT reg_clk: 74 registers, arrival mean 80.1, earliest 72.0, latest 86.3, skew 14.2 ps; worst clock pin slew 31.2 ps (u_bridge.reg_rdata[1]$_SDFF_PP0_/CLK)
+  TT SRAM clock pins: 6, worst slew 35.9 ps (g_input_ram[1].u_bank.u_ram/clk)
+  FF clk: 9840 registers, arrival mean 256.5, earliest 241.6, latest 268.3, skew 26.7 ps; worst clock pin slew 24.5 ps (g_lane[6].u_channel.word_data[163]$_DFF_P_/CLK)
+  FF reg_clk: 74 registers, arrival mean 65.9, earliest 58.1, latest 71.8, skew 13.7 ps; worst clock pin slew 28.5 ps (u_bridge.reg_rdata[1]$_SDFF_PP0_/CLK)
+  FF SRAM clock pins: 6, worst slew 26.8 ps (g_input_ram[1].u_bank.u_ram/clk)
+  ports in_data: setup +169.9 ps (in_data[22], SS, 128 ends); hold +11.9 ps (in_data[62], FF, 128 ends)
+  ports out_valid, out_data, out_window, out_word: setup +150.1 ps (out_data[38], SS, 77 ends); hold +78.2 ps (out_window[1], FF, 77 ends)
+  ports reg_ack, reg_rdata: setup +1693.8 ps (reg_rdata[22], SS, 33 ends); hold +87.1 ps (reg_rdata[19], FF, 33 ends)
+  ports scan_out: setup +144.3 ps (scan_out[14], SS, 21 ends); hold not timed
+
+  python3 scripts/top_figures.py build/signoff/mlse_top_1250
+  top figures: build/signoff/mlse_top_1250, func mode
+  SS clk: 9840 registers, arrival mean 483.4, earliest 460.6, latest 500.9, skew 40.3 ps; worst clock pin slew 40.9 ps (u_output.tag_out[11]$_SDFF_PP0_/CLK)
+  SS reg_clk: 74 registers, arrival mean 109.9, earliest 98.9, latest 113.3, skew 14.3 ps; worst clock pin slew 35.2 ps (u_bridge.held_wdata[23]$_DFFE_PP_/CLK)
+  SS SRAM clock pins: 6, worst slew 53.2 ps (g_input_ram[3].u_bank.u_ram/clk)
+  TT clk: 9840 registers, arrival mean 360.7, earliest 346.1, latest 374.9, skew 28.8 ps; worst clock pin slew 29.3 ps (u_output.tag_out[11]$_SDFF_PP0_/CLK)
+  TT reg_clk: 74 registers, arrival mean 84.2, earliest 74.5, latest 87.0, skew 12.5 ps; worst clock pin slew 27.1 ps (u_bridge.held_wdata[23]$_DFFE_PP_/CLK)
+  TT SRAM clock pins: 6, worst slew 35.9 ps (g_input_ram[3].u_bank.u_ram/clk)
+  FF clk: 9840 registers, arrival mean 290.5, earliest 278.8, latest 302.9, skew 24.2 ps; worst clock pin slew 24.8 ps (u_bridge.held_rdata[19]$_DFFE_PP_/CLK)
+  FF reg_clk: 74 registers, arrival mean 70.1, earliest 61.3, latest 72.5, skew 11.2 ps; worst clock pin slew 23.9 ps (u_bridge.reg_rdata[30]$_SDFF_PP0_/CLK)
+  FF SRAM clock pins: 6, worst slew 26.8 ps (g_input_ram[3].u_bank.u_ram/clk)
+  ports in_data: setup +95.2 ps (in_data[11], SS, 128 ends); hold +30.1 ps (in_data[114], FF, 128 ends)
+  ports out_valid, out_data, out_window, out_word: setup +70.8 ps (out_data[29], SS, 77 ends); hold +82.8 ps (out_data[61], FF, 77 ends)
+  ports reg_ack, reg_rdata: setup +1640.0 ps (reg_rdata[26], SS, 33 ends); hold +86.2 ps (reg_rdata[31], FF, 33 ends)
+  ports scan_out: setup +15.3 ps (scan_out[5], SS, 21 ends); hold not timed
+
+The mean arrivals equal the mean insertion delays that the integration
+notes give from this run. The sample input is read over the ends whose worst path starts at
+one of its bits. A path search from all of ``in_data`` on each top's
+sign-off database, extraction and effective constraints, at SS and FF,
+found 128 ends, ``u_writer.beat_data[i]`` for ``in_data[i]``, so that
+reading covers every path from the port. The search was a session of the timer
+outside the project's scripts. Only its count of ends and the names of its
+worst ends were used; its slack values came out in hundreds of ns, not
+sensible for these paths, and were not used.
+
+The same reading of the tiles' sign-off tables gives release 1.3's tile
+figures again: mean insertion delay 208.1, 149.7 and 117.0 ps, register
+skew 22.1 ps at SS and the worst register clock pin slew 29.9 ps at TT.
+
+From the flow's flat timing of each top (``build/mlse_top/flat`` and
+``build/g1250/mlse_top/flat``, ``flat_func_fast_worst_hold_paths.txt``, the
+10 worst hold ends of each clock): no sample input bit is among those of
+``clk``, whose 10th is at +9.2 ps (product) and +10.7 ps (grade). The worst
+setup paths were read from each top's sign-off ``setup.rpt`` at SS: product
++13.0 ps from ``u_reset.channel_rst_n[3]`` to the enable of
+``g_lane[3].u_channel.g_word[3].u_gate.u_icg``; grade +15.3 ps from
+``u_tile_2``'s scan output to ``scan_out[5]``, and +20.1 ps between
+registers (``u_output.pending[0]`` to ``u_output.ram_wdata[101]``).
+
+The M8 and M9 straps were read from the product's final DEF (first
+``VDD`` and ``VSS`` straps at 7.08 and 2.08 um, 1.6 um wide, 10 um pitch on
+each rail), and the bump pads from ``flow/mlse_top/bumps.tcl`` run again on
+each top's grid database of this run into a scratch file: 59 ``VDD`` and
+58 ``VSS`` pads, 376 and 344 feed points, the scratch file equal to the
+committed ``flow/mlse_top/bumps.toml`` for both grades.
+
 Not run
 -------
 
 No release-mode run and no fresh clone. No further DRC draw of the tops. No
-run compared the tops' record after its renewal. The top's worst port
-slacks, clock skew and slew and the hand-off views' clock arcs were not read
-for the integration notes, which keep release 1.4's for them and say so. The
+run compared the tops' record after its renewal. The hand-off views' clock
+arcs were not read for the integration notes beyond the hand-off logs above.
+The grade top's ECO buffers were not counted by path. The
 metal-only ECO rehearsals were not run on this commit's tops; the tiles are
 release 1.3's, on which ``tile_wait_for_start`` was rehearsed
 (``r23_eco_rehearsal``), and ``top_status_overflow`` builds only from
